@@ -4,8 +4,8 @@ Brezice-LTSSM interface
 This manual gives what is seen at the ports and registers of the two levels,
 ``brezice_tile`` and ``brezice_cluster``. The tile is the downstream side of
 every link: it leads Configuration, assigns link and lane numbers and decides
-width and reversal. The link partner follows. Timing and clocking are in the
-plan (doc/plan.rst).
+width and reversal. The link partner follows. Timing and clocking are given
+in the Brezice-LTSSM plan.
 
 Conventions
 -----------
