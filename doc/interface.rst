@@ -78,7 +78,14 @@ Gen5   64 in 65 (counter 0 .. 63)            984
 ====== ===================================== ======================
 
 ``pipe_rx_valid`` is taken as the PHY gives it, and its gaps may fall in
-different cycles on different lanes.
+different cycles on different lanes. At Gen3+ the receiver starts a block at
+every valid word whose sync field is not 00. The words of a block with header
+11, and words after the fourth that bring no new header, belong to no block
+and are passed on without descrambling.
+
+A rate change made by an LTSSM reaches ``pipe_rate`` at least six cycles
+after ``pipe_tx_elecidle`` has risen on the link's lanes, and the lanes stay
+in electrical idle until the new rate is in use.
 
 Link layer, north edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -88,14 +95,14 @@ port                         dir   function
 ============================ ===== ===========================================================
 ``ll_rx_data[255:0]``        out   received word per logical slot, descrambled
 ``ll_rx_sync[15:0]``         out   its sync header or K flags, as at the PIPE
-``ll_rx_valid[7:0]``         out   the slot's word is valid, only in L0
+``ll_rx_valid[7:0]``         out   the slot's word is valid
 ``ll_tx_data[255:0]``        in    word to send per logical slot
 ``ll_tx_sync[15:0]``         in    Gen1/2: K flags of symbols 1 and 0. Gen3+: not used
 ``ll_tx_valid[7:0]``         in    the slot offers a word
 ``ll_tx_ready[3:0]``         out   per link: a word offered on each of the link's slots this
                                    cycle is accepted
 ``ll_tx_os_req[3:0]``        out   per link: an ordered set is due
-``ll_tx_os_ack[3:0]``        in    per link: this data slot ends the data stream before the set
+``ll_tx_os_ack[3:0]``        in    per link: the next data slot is the last before the set
 ``ll_link_up[3:0]``          out   per link: in L0
 ``ll_link_rate[11:0]``       out   per link: rate code in use
 ============================ ===== ===========================================================
@@ -104,31 +111,51 @@ Link ``k`` of width ``w`` owns logical slots ``k*w`` to ``k*w+w-1``, where
 ``w`` is 8, 4 or 2 for bifurcation x8, 2 x4 or 4 x2. In L0 slot ``k*w+i``
 carries logical lane ``i`` of the link.
 
-Receive. In L0 every valid word of a link lane appears on its slot, data
-and ordered-set blocks alike, with its sync field, five cycles after it was
-present at ``pipe_rx_*``. Data-block words and Gen1/2 data symbols are
-descrambled. Outside L0 ``ll_rx_valid`` is low.
+Receive. A valid word present at ``pipe_rx_*`` in cycle *t* appears on its
+slot in cycle *t* + 5 when ``ll_link_up`` of its link was high in cycle
+*t* + 3 and its logical lane is within the link's width. Data and ordered-set
+blocks pass alike, with their sync fields. Data-block words and Gen1/2 data
+symbols are descrambled. In every other cycle ``ll_rx_valid`` is low.
 
-Transmit. ``ll_tx_ready[k]`` is a registered output. A cycle in which it is
-high is a data slot of link ``k``: the word on each of the link's slots is
-accepted when ``ll_tx_valid`` of that slot is high, and an idle word
-(00000000h, scrambled like data) is sent in its place when it is low. Every
+Transmit. ``ll_tx_ready[k]`` is a registered output, and a cycle in which it
+is high is a data slot of link ``k``. In a data slot the word on each of the
+link's slots is accepted when its ``ll_tx_valid`` is high. When it is low, an
+idle word (00000000h, scrambled like data) is sent in its place. Every
 accepted word leaves on ``pipe_tx_*`` exactly once, in order, four cycles
-after it was accepted. ``ll_tx_ready`` is low in the valid gaps, while an
-ordered set is sent, outside L0 and in reset. At Gen3+ every four
-consecutive data slots form one data block, counted from the first data slot
-after L0 is entered, and the tile sets its sync header.
+after it was accepted. At Gen1/2 bits 31:16 of ``ll_tx_data`` are ignored.
 
-Ordered-set handshake. A SKP ordered set falls due every 370 data blocks at
-Gen3+ and every 590 data slots at Gen1/2. The tile raises ``ll_tx_os_req[k]``
-when it falls due and holds it. The link layer ends its packet, places the
-EDS token at Gen3+, and raises ``ll_tx_os_ack[k]`` for one cycle in a data
-slot. The data slot after the acknowledge is the last before the set. At
-Gen3+ an acknowledge counts only in the third slot of a block, so that the
-set follows the block's fourth slot, and an acknowledge elsewhere is ignored.
-The tile then lowers the request, drops ``ll_tx_ready`` and sends the set.
-The next data slot starts a new block. An acknowledge without a request, or
-outside a data slot, is ignored.
+The lanes also send idle words while ``ll_tx_ready`` is low. They do so in
+Config.Idle and Recovery.Idle, and as L0 is entered or left, as described
+below. ``ll_tx_ready`` is therefore low in the valid gaps, during ordered sets
+and these idle words, outside L0 and in reset.
+
+At Gen3+ every four consecutive data slots form one data block, and the tile
+sets its sync header. ``ll_tx_ready`` rises at the earliest in the cycle
+after ``ll_link_up`` rises. At Gen3+ the idle block that is open, or opens,
+in the cycle in which ``ll_link_up`` rises is completed with idle words, and
+the first data slot opens the next block. When the link leaves L0,
+``ll_tx_ready`` is low from the cycle in which ``ll_link_up`` falls. If that
+cycle is valid and no set is being sent, it carries an idle word. At Gen3+
+idle words then complete the open block before the first ordered set.
+
+Ordered-set handshake. The tile sends a SKP ordered set only when the link
+layer has made room for it. At Gen3+ a set falls due at the end of every
+370th data block of L0, and at Gen1/2 after every 590th data slot. The count
+runs from the first data slot of L0 without a break and is not restarted by
+the sets. ``ll_tx_os_req[k]`` rises in the cycle after the data slot that
+completes the count and stays high until the acknowledge. The link layer ends
+its packet, places the EDS token at Gen3+, and raises ``ll_tx_os_ack[k]`` for
+one cycle in a data slot in which the request is high. At Gen3+ only the
+third slot of a block counts. An acknowledge in any other cycle is ignored.
+The next data slot after the acknowledge is the last before the set, and the
+set follows in the next valid cycles. The request falls two cycles after the
+acknowledge, and at Gen3+ the first data slot after the set opens a new
+block.
+
+A set that falls due while the request is high, or between the acknowledge
+and the start of the set, is merged with the one pending, and one set is
+sent. Leaving L0 withdraws the request, and an acknowledged set that has not
+started by the cycle in which ``ll_link_up`` falls is not sent.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,8 +171,11 @@ port                           dir   function
 ``cfg_bifurcation[1:0]``       in    0 x8, 1 2 x4, 2 4 x2, 3 acts as x8
 ``cfg_steer[23:0]``            in    physical lane for each logical position, 3 bits each
 ``cfg_fast_train``             in    Polling.Active sends 16 TS1 in place of 1024
-``cfg_target_rate[11:0]``      in    per link: highest rate code to train to
-``cfg_target_width[15:0]``     in    per link: 1, 2, 4 or 8, capped at the bifurcation width
+``cfg_target_rate[11:0]``      in    per link: highest rate code to train to, 5 to 7 act
+                                     as 4
+``cfg_target_width[15:0]``     in    per link: 1, 2, 4 or 8, capped at the bifurcation
+                                     width. Other values act as the next lower of these,
+                                     and 0 as 1
 ``cfg_hot_reset[3:0]``         in    per link: direct Hot Reset
 ``cfg_disable[3:0]``           in    per link: direct Disabled, and hold it while high
 ``cfg_retrain[3:0]``           in    per link: one-cycle pulse, retrain from L0
@@ -190,15 +220,25 @@ port                     dir   function
 ======================== ===== ====================================================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high. BUSY and IDLE transfers get a zero-wait OKAY response. Every
-register access inserts wait states, at most 8 ``hclk`` cycles. An ERROR
-response takes two cycles, as AHB requires, and is given for an address that
-no register decodes, a size other than word, a misaligned address, and a read
-of a ``pclk``-side status register (TILE_STS, LINK_STS) while the ``pclk``
-domain is in reset. A write that gets ERROR changes nothing. While
-``hresetn`` is low ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no
-transfer is taken. The first address phase after ``hresetn`` rises is
-accepted.
+are high. Every transfer has a fixed number of wait states.
+
+================ ============ ====================================================
+transfer         wait states  response
+================ ============ ====================================================
+read             4            OKAY, with ``ahb_hrdata`` valid in the last cycle
+write            1            OKAY. The write is posted.
+ERROR            1            OKAY wait, then the two ERROR cycles
+IDLE, BUSY       0            OKAY
+================ ============ ====================================================
+
+A posted write changes its register at most one cycle after its data phase
+ends, so a read in the next transfer returns the new value. ERROR is given
+for an address that no register decodes, a size other than word, a
+misaligned address, and a read of a ``pclk``-side status register (TILE_STS,
+LINK_STS) while the ``pclk`` domain is in reset. A write that gets ERROR
+changes nothing. While ``hresetn`` is low ``ahb_hreadyout`` is high,
+``ahb_hresp`` is OKAY and no transfer is taken. The first address phase
+after ``hresetn`` rises is accepted.
 
 Registers
 ---------
@@ -224,33 +264,42 @@ address        register                  access contents
   + 10h k
 ============== ========================= ====== ===========================================
 
-Unlisted bits read 0 and ignore writes. Every other address below 1000h
-gives ERROR. TILE_STS and LINK_STS are snapshots taken on ``pclk`` and are at
-most 40 ``hclk`` cycles old when read. ``irq`` is high while any LINK_EVT bit
-with its enable set is 1.
+Unlisted bits read 0 and ignore writes, and writes to read-only registers
+are ignored. Every other address below 1000h gives ERROR.
+
+Status. TILE_STS and LINK_STS read copies of the tile's status outputs. Each
+slice takes snapshots of them on ``pclk`` and moves them to ``hclk`` in a
+continuous loop. A read returns a snapshot taken at most 25 ns before the read
+ends.
 
 Configuration path. A write to PRESCALE, TRAIN_CTRL, TILE_CFG, TILE_STEER or
-LINK_CTRL updates the register at once and is carried to ``pclk`` as held
-data loaded by a synchronized request. Writes that arrive while a transfer to
-``pclk`` is in flight are merged, and the ``pclk`` side always ends with the
-last value written. LINK_CTRL.retrain becomes one ``cfg_retrain`` pulse for
-each write of 1 that is carried. A write and a read of the same register in
-consecutive transfers return the new value.
+LINK_CTRL updates the register and is carried to ``pclk`` as held data loaded
+by a synchronized request. Writes that arrive while a transfer to ``pclk`` is
+in flight are merged, and the ``pclk`` side always ends with the last value
+written. Each transfer that carries one or more writes of 1 to
+LINK_CTRL.retrain gives one ``cfg_retrain`` pulse. ``timeout_tick`` pulses
+once every PRESCALE + 1 ``pclk`` cycles. A PRESCALE value that differs from
+the one in force restarts the count when it arrives, and the next tick
+follows PRESCALE + 1 cycles later.
 
 Events. An ``evt_link_up`` or ``evt_link_down`` pulse sets its LINK_EVT bit.
-A write of 1 clears a bit; an event that arrives in the same cycle as the
-clearing write wins, so the bit stays 1.
+A write of 1 clears a bit. An event that arrives in the same cycle as the
+clearing write wins, and the bit stays 1. ``irq`` and IRQ_STATUS follow the
+LINK_EVT bits and their enables two ``hclk`` cycles later. After the write
+that clears the last enabled event, ``irq`` falls within three cycles of the
+end of the write, so a read that follows that write ends with ``irq`` low.
 
 Bifurcation and steering
 ------------------------
 
 A new ``cfg_bifurcation`` or ``cfg_steer`` value is pending until every LTSSM
 of the tile is quiescent, and is then applied in one cycle. An LTSSM is
-quiescent in Detect.Quiet, and in Disabled once its EIOS has been sent and its
-lanes are in electrical idle. A link that the bifurcation in force does not
-use stays in Detect.Quiet. While a value is pending, the old one stays in
-force and ``sts_cfg_pending`` is high. A value written back to the one in
-force clears the pending state.
+quiescent in Detect.Quiet, and in Disabled once its EIOS has been sent and the
+receivers of its lanes are in electrical idle. A link that the bifurcation in
+force does not use stays in Detect.Quiet. While a value is pending, the old
+one stays in force, ``sts_cfg_pending`` is high, and links in Detect.Quiet
+stay there. A value written back to the one in force clears the pending
+state.
 
 Steering maps logical position ``i`` to physical lane ``cfg_steer[3i+2:3i]``.
 Reversal of link ``k`` then maps its logical lane ``j`` to position
@@ -259,7 +308,10 @@ Reversal of link ``k`` then maps its logical lane ``j`` to position
 reversal within an x2 pair. Each further source adds the next nearest lane by
 distance, the lower lane first. A steering map in which a slot asks for a lane
 it cannot reach, or in which two positions name one lane, is replaced as a
-whole by the identity when it is applied.
+whole by the identity when it is applied. A link can be reversed only if,
+for every position of its bifurcation group (8, 4 or 2 positions), the
+mirrored slot can reach the position's lane. With ``STEER_SOURCES`` = 8 this
+always holds.
 
 Link training
 -------------
@@ -316,83 +368,104 @@ Per-lane receive results
 Each lane captures the link, lane, rate and control fields of every TS1 and
 TS2 it receives, and counts how many TS of one type with equal fields have
 arrived in a row, up to 8. A lane *holds* a TS when its last eight were equal.
-Any other ordered set, except SKP, EIEOS and SDS, or a data block at Gen3+,
-restarts the count. A lane *receives idle* after eight data words of 0 in a
-row (after descrambling). Lanes that the link does not use are ignored.
+Any other ordered set, except SKP, EIEOS and SDS, a TS that breaks off, a
+data block at Gen3+ and a Gen3+ word that belongs to no block restart the
+count. A lane *receives idle* after eight data words of 0 in a row (after
+descrambling). Lanes that the link does not use are ignored.
 
 States
 ~~~~~~
 
 ``sts_ltssm_state`` codes. A timeout counts ``timeout_tick`` pulses from
-entry to the state. "Sent" counts whole ordered sets on the link.
+entry to the state. "Sent" counts the whole ordered sets on the link that
+began in the state. Lane results reach the LTSSM through registers, so every
+state except the one-cycle states Detect.Active and Config.Linkwidth.Accept
+acts on them from its eighth cycle on, and again from the eighth cycle after
+a reversal of the numbering.
 
-==== ====================== ============================================================
-code state                  behaviour
-==== ====================== ============================================================
-0    Detect.Quiet           Lanes in electrical idle, rate Gen1. To Detect.Active after
-                            12 ticks, or when a candidate lane leaves electrical idle.
-                            Held while ``cfg_valid`` is low, while the link is unused,
-                            and while ``cfg_disable`` is high.
-1    Detect.Active          One cycle. Candidates are the link's first target-width
-                            positions. Those with ``pipe_rx_detected`` form the lane
-                            set. None: Detect.Quiet. Else Polling.Active.
-2    Polling.Active         Send TS1 (PAD, PAD). When 16 (or 1024) are sent and every
-                            lane of the set holds a TS1 or TS2 with PAD link and lane:
-                            Polling.Configuration. At 24 ticks, the set shrinks to the
-                            lanes that hold one, and with none goes to Detect.Quiet.
-3    Polling.Configuration  Send TS2 (PAD, PAD). When 16 are sent and every lane holds
-                            a TS2 (PAD, PAD): Configuration.Linkwidth.Start. 48 ticks:
-                            Detect.Quiet.
-4    Config.Linkwidth.Start Send TS1 (link k, PAD). The set becomes the lanes that hold
-                            a TS1 with link k, once any lane does: Linkwidth.Accept.
-                            24 ticks: Detect.Quiet.
+==== ======================= ============================================================
+code state                   behaviour
+==== ======================= ============================================================
+0    Detect.Quiet            Lanes in electrical idle, rate Gen1. To Detect.Active after
+                             12 ticks, or when a candidate lane leaves electrical idle.
+                             Held while ``cfg_valid`` is low, while the link is unused,
+                             while ``cfg_disable`` is high and while a bifurcation or
+                             steering value is pending. The ticks count from the end of
+                             the hold.
+1    Detect.Active           One cycle. Candidates are the link's first target-width
+                             positions. Those with ``pipe_rx_detected`` form the lane
+                             set. None: Detect.Quiet. Else Polling.Active.
+2    Polling.Active          Send TS1 (PAD, PAD). When 16 (or 1024) are sent and every
+                             lane of the set holds a TS1 or TS2 with PAD link and lane:
+                             Polling.Configuration. At 24 ticks, the set shrinks to the
+                             lanes that hold one and the timeout starts again. With none
+                             it goes to Detect.Quiet.
+3    Polling.Configuration   Send TS2 (PAD, PAD). When 16 are sent and every lane holds
+                             a TS2 (PAD, PAD): Configuration.Linkwidth.Start. 48 ticks:
+                             Detect.Quiet.
+4    Config.Linkwidth.Start  Send TS1 (link k, PAD). Once any lane of the set holds a
+                             TS1 with link k, send two more TS1: Linkwidth.Accept.
+                             24 ticks: Detect.Quiet. Entered from Recovery.RcvrCfg, the
+                             set is first the link's first target-width positions.
 5    Config.Linkwidth.Accept One cycle. Width W is the largest of 8, 4, 2, 1, up to the
-                            target width and the bifurcation width, such that positions
-                            0 to W-1 (normal), or w-1 down to w-W (reversed), are all
-                            in the set. Lanes outside it go to electrical idle.
-                            Config.Lanenum.Wait.
-6    Config.Lanenum.Wait    Send TS1 (link k, lane number). When every lane holds a TS1
-                            with link k: if all lane numbers match, Config.Complete; if
-                            all match the opposite order, reverse the numbering and stay.
-                            24 ticks: Detect.Quiet.
-7    Config.Complete        Send TS2 (link k, lane number). When 16 are sent and every
-                            lane holds a TS2 with the same numbers: Config.Idle.
-                            24 ticks: Detect.Quiet.
-8    Config.Idle            At Gen3+ send one SDS, then idle data. When 16 idle words are
-                            sent and every lane receives idle: L0. 2 ticks: Detect.Quiet.
-9    L0                     Data. A directed retrain, Hot Reset or disable, a pending
-                            speed change, or a TS1 held on any lane: Recovery.RcvrLock.
-10   Recovery.RcvrLock      At Gen3+ send one EIEOS first and after every 32 TS. Send TS1
-                            (with the speed-change bit while a change is wanted). When
-                            every lane holds a TS1 or TS2 with link k and its lane
-                            number: Recovery.RcvrCfg. 24 ticks: Detect.Quiet.
-11   Recovery.RcvrCfg       Send TS2. When 16 are sent and every lane holds a TS2: to
-                            Recovery.Speed if both sides set the speed-change bit, to
-                            Config.Linkwidth.Start if the target width differs from the
-                            width in use, else Recovery.Idle. 48 ticks: Detect.Quiet.
-12   Recovery.Speed         Send one EIOS, then electrical idle for 1024 cycles. Change
-                            the rate to the highest that both sides advertised. Then
-                            Recovery.Equalization at Gen3+ if this rate has not been
-                            equalized since Detect, else Recovery.RcvrLock.
-13   Recovery.Equalization  Raise ``pipe_eq_req`` on the link's lanes until every one
-                            has ``pipe_eq_ack``, then lower it: Recovery.RcvrLock.
-                            24 ticks: Detect.Quiet.
-14   Recovery.Idle          Directed Hot Reset: Hot Reset. Directed disable: Disabled.
-                            Else as Config.Idle, to L0.
-15   Hot Reset              Send TS1 with the Hot Reset bit for 2 ticks, then
-                            Detect.Quiet. Also entered from Recovery when every lane
-                            holds a TS1 with the Hot Reset bit.
-16   Disabled               Send 16 TS1 with the Disable Link bit, one EIOS, then
-                            electrical idle. Leave for Detect.Quiet when ``cfg_disable``
-                            is low. Also entered from Configuration and Recovery when
-                            every lane holds a TS1 with the Disable Link bit.
-==== ====================== ============================================================
+                             target width and the bifurcation width, such that positions
+                             0 to W-1 (normal), or w-1 down to w-W (reversed), are all
+                             in the set and hold a TS1 with link k. Normal order is taken
+                             when both fit. The set becomes these W lanes, and the others
+                             go to electrical idle. Config.Lanenum.Wait, or Detect.Quiet
+                             when no W fits.
+6    Config.Lanenum.Wait     Send TS1 (link k, lane number). When every lane holds a TS1
+                             with link k: if all lane numbers match, Config.Complete; if
+                             all match the opposite order and the link has the full
+                             width of its bifurcation group, reverse the numbering and
+                             stay. 24 ticks: Detect.Quiet.
+7    Config.Complete         Send TS2 (link k, lane number). When 16 are sent and every
+                             lane holds a TS2 with the same numbers: Config.Idle.
+                             24 ticks: Detect.Quiet.
+8    Config.Idle             At Gen3+ send one SDS, then idle data. When 16 idle words are
+                             sent and every lane receives idle: L0. 2 ticks: Detect.Quiet.
+9    L0                      Data. A directed retrain, Hot Reset or disable, a pending
+                             speed change, or a TS1 held on any lane: Recovery.RcvrLock.
+10   Recovery.RcvrLock       At Gen3+ send one EIEOS first and after every 32 TS. Send TS1
+                             (with the speed-change bit while a change is wanted). When
+                             every lane holds a TS1 or TS2 with link k and its lane
+                             number: Recovery.RcvrCfg. 24 ticks: Detect.Quiet.
+11   Recovery.RcvrCfg        Send TS2. When 16 are sent and every lane holds a TS2: to
+                             Recovery.Speed if both sides set the speed-change bit, to
+                             Config.Linkwidth.Start if the target width differs from the
+                             width in use, else Recovery.Idle. 48 ticks: Detect.Quiet.
+12   Recovery.Speed          Send one EIOS, then electrical idle for 1024 cycles. Change
+                             the rate to the highest that both sides advertised. Then
+                             Recovery.Equalization at Gen3+ if this rate has not been
+                             equalized since Detect, else Recovery.RcvrLock.
+13   Recovery.Equalization   Send as in Recovery.RcvrLock, and raise ``pipe_eq_req`` on
+                             the link's lanes. A lane's ``pipe_eq_ack`` is kept until
+                             the request falls, so a pulse is enough. Once every lane
+                             has had one, lower the request: Recovery.RcvrLock.
+                             24 ticks: Detect.Quiet.
+14   Recovery.Idle           Directed Hot Reset: Hot Reset. Directed disable: Disabled.
+                             Else as Config.Idle, to L0.
+15   Hot Reset               Send TS1 with the Hot Reset bit for 2 ticks, then
+                             Detect.Quiet. Also entered from Recovery.RcvrLock,
+                             Recovery.RcvrCfg and Recovery.Idle when every lane holds a
+                             TS1 with the Hot Reset bit.
+16   Disabled                Send 16 TS1 with the Disable Link bit, one EIOS, then
+                             electrical idle. Leave for Detect.Quiet when ``cfg_disable``
+                             is low. Also entered from Config.Linkwidth.Start when
+                             ``cfg_disable`` is high, and from Config.Linkwidth.Start,
+                             Config.Lanenum.Wait, Config.Complete, Config.Idle,
+                             Recovery.RcvrLock, Recovery.RcvrCfg and Recovery.Idle when
+                             every lane holds a TS1 with the Disable Link bit.
+==== ======================= ============================================================
 
 A speed change is wanted in L0 when the target rate is above the rate in use
 and the partner advertised a higher rate in its last TS. The tile starts every
-link at Gen1 and changes to the highest common rate in one step. A retrain
-with a new target width runs Recovery and then Configuration, which
-up-configures or downgrades the link. ``cfg_retrain`` outside L0 is ignored.
+link at Gen1 and changes to the highest common rate in one step. If the
+partner does not set the speed-change bit in Recovery.RcvrCfg, no change is
+wanted again until the link has passed Detect.Quiet or a retrain is directed
+in L0. A retrain with a new target width runs Recovery and then
+Configuration, which up-configures or downgrades the link. ``cfg_retrain``
+outside L0 is ignored.
 
 In L0 a link's lanes carry data, idle words and SKP ordered sets. Lanes
 outside the link's width are in electrical idle.

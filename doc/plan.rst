@@ -80,8 +80,9 @@ The control and the datapath meet at the signals below. Their types are in
    * - ``tx_cmd[4]``
      - control, tile top
      - per link, what its lanes send for the word offered at ``ll_tx`` in
-       this cycle or in its place (``tx_cmd_t``). The kind is data exactly
-       in the cycles where ``ll_tx_ready`` is high.
+       this cycle or in its place (``tx_cmd_t``). The kind is data in
+       every cycle in which ``ll_tx_ready`` is high, and in the cycles of
+       idle words.
    * - ``lane_ctrl[8]``
      - control, lane units
      - per physical lane: active, link, logical lane number and rate
@@ -132,10 +133,11 @@ cycle *t* + 4.
 ===== ====================================================================
 stage work
 ===== ====================================================================
-T1    ``ll_tx_*`` input register per slot. Per physical lane, the command of
-      the lane's link is copied from ``tx_cmd``.
-T2    crossbar select per physical lane, registered. The lane's command is
-      registered once more to stay beside its word.
+T1    ``ll_tx_*`` input register per slot. Per physical lane, the command
+      and ``ll_tx_ready`` of the lane's link are copied. A lane outside the
+      link's set is given electrical idle.
+T2    crossbar select per physical lane, registered. The lane's command and
+      ready bit are registered once more to stay beside its word.
 T3    ``lane_tx`` forms the word: ordered-set word, data, idle word or gap
 T4    scrambled word in the PIPE transmit register. ``pipe_tx_valid`` is
       low for a gap or electrical idle, ``pipe_tx_elecidle`` high for
@@ -143,9 +145,11 @@ T4    scrambled word in the PIPE transmit register. ``pipe_tx_valid`` is
 ===== ====================================================================
 
 The command for a cycle is registered together with ``ll_tx_ready`` for that
-cycle, and then travels through T1 and T2 beside the word. A cycle is either a
-data slot or carries an ordered-set word, a gap or electrical idle. An
-accepted word therefore cannot be displaced on its way to ``pipe_tx_*``.
+cycle, and both travel through T1 and T2 beside the word. ``lane_tx`` needs
+the ready bit because it sends an idle word in a data cycle with ready low,
+whatever ``ll_tx_valid`` says. A cycle is a data slot, an idle word, an
+ordered-set word, a gap or electrical idle. An accepted word therefore cannot
+be displaced on its way to ``pipe_tx_*``.
 
 Control pipelining
 ~~~~~~~~~~~~~~~~~~
@@ -159,8 +163,15 @@ Each LTSSM drives up to eight lanes. Its state is registered once per physical
 lane in ``lane_ctrl``, and no LTSSM register fans out to the lane columns
 directly. The per-link commands are copied per lane in T1 and T2. Lane results
 reach the arbiter over two registered stages, the first in ``lane_rx`` and the
-second at the arbiter's input. The crossbar selects and ``lane_ctrl`` are
+second at the arbiter's input, and the arbiter registers its per-link summary
+once more. Changes that an LTSSM makes to its lane set and numbering also
+take several cycles to show in the summary. An LTSSM therefore ignores lane
+results at the start of each state, for the time given in the interface
+specification under States. The crossbar selects and ``lane_ctrl`` are
 registered and change only while the link concerned is outside L0.
+
+An LTSSM changes its rate only after its command has been electrical idle for
+eight cycles, when the words before the idle have left T1 to T4.
 
 Cluster top
 -----------
@@ -197,10 +208,16 @@ Cluster top
      - one buffer at each cluster signal port, beside the port
 
 The slices span the width of the cluster, about 1 mm. Accesses are therefore
-pipelined from ``ahb_slave`` to the slices and back, with the wait states
-given in the interface specification. The prescaler's tick and the
+pipelined from ``ahb_slave`` to the slices and back. A read passes the
+address register and decode in ``ahb_slave``, the slice select register, the
+slice's request register, its read data register and ``ahb_hrdata``, which
+gives the wait states of the interface specification. A write is answered as
+soon as it is decoded, and its data reaches the slice through the select and
+request registers after the answer. The prescaler's tick and the
 synchronized ``pclk`` reset also run from the centre to all slices, and each
 slice registers them before its tile so that the long run has a whole cycle.
+Synthesis keeps these registers and the access registers of each slice
+apart, although two slices share a clock group.
 
 Clocks
 ------
@@ -237,7 +254,10 @@ Clock muxes
 The flops of each level are split into four phase groups. Each flop is clocked
 through the clock mux of its group, which selects ``tclkG`` while
 ``test_mode`` is 1. Under test no flop runs on ``pclk`` or ``hclk``. The PHY
-does not run under test, and ``pclk`` is not needed then.
+does not run under test, and ``pclk`` is not needed then. The library has no
+clock mux cell, so the mux wrapper is an ``AO22x2`` cell with an inverter on
+``test_mode``. It switches cleanly only because ``test_mode`` changes while
+all clocks are stopped.
 
 The tile has four muxes, ``clk_group[g]`` = ``test_mode`` ? ``tclkG`` :
 ``pclk``, at the centre of the north edge below the clock pins. Group ``g``
@@ -249,7 +269,10 @@ The groups are equal in flop count within 1%. Modules that span groups take
 ``clk_group[3:0]``, others a single clock.
 
 The top has one mux for each functional clock and phase group, four on
-``pclk`` and four on ``hclk``.
+``pclk`` and four on ``hclk``. Slice ``t`` is in group ``t`` div 2.
+``ahb_slave`` is in group 0, the ``pclk`` side of the prescaler in group 1
+and its ``hclk`` side in group 2, and ``reset_sync`` and ``irq_combine`` are
+in group 3.
 
 In ``func`` all four group trees of the tile carry ``pclk`` and are balanced
 as one clock. In ``capture`` a functional path between groups is timed between
@@ -279,16 +302,21 @@ signal           clock   made by                                          meanin
 ``p_rst``        pclk    ``prst_n`` through a three-flop synchronizer     ``pclk`` domain in reset, drives the
                          (synchronizer wrapper, no asynchronous reset)    tiles' ``prst_n``
 ``hresetn``      hclk    port, active low, deasserted on an ``hclk`` edge reset of the ``hclk`` domain
-``h_rst``        hclk    ``!hresetn``, used directly                      ``hclk`` domain in reset
-``h_rst_p``      pclk    ``h_rst`` through a two-flop synchronizer        ``hclk`` domain in reset, seen on ``pclk``
-``p_rst_h``      hclk    ``p_rst`` through a two-flop synchronizer        ``pclk`` domain in reset, seen on ``hclk``
+``h_rst``        hclk    ``!hresetn``, registered once                    ``hclk`` domain in reset
+``h_rst_p``      pclk    ``hresetn`` through a two-flop synchronizer      ``hclk`` domain in reset, seen on ``pclk``
+``p_rst_h``      hclk    ``p_rst`` through a two-flop synchronizer and    ``pclk`` domain in reset, seen on ``hclk``
+                         a register
 ``h_rst_echo``   hclk    ``h_rst_p`` through a two-flop synchronizer      the ``pclk`` side has seen ``h_rst``
-``p_rst_echo``   pclk    ``p_rst_h`` through a two-flop synchronizer      the ``hclk`` side has seen ``p_rst``
+``p_rst_echo``   pclk    the synchronizer output of ``p_rst_h`` through   the ``hclk`` side has seen ``p_rst``
+                         a two-flop synchronizer
 ================ ======= ================================================ =========================================
 
 ``hresetn`` has no synchronizer, because AMBA releases it on an ``hclk`` edge
 and the master may start a transfer in the next cycle. It is timed as a
 synchronous input, and the first address phase after it rises is accepted.
+``ahb_slave`` and ``irq_combine`` take it directly as their reset. The rest of
+the ``hclk`` side uses ``h_rst`` and leaves reset one cycle later, before the
+first access reaches a slice.
 
 Inside the tile, the tile top registers ``prst_n`` and distributes an
 active-high synchronous ``rst``, which each unit registers once more. Units
@@ -349,6 +377,14 @@ held data and toggles until the reset has reached its receiver and stopped it,
 which its domain sees as the echo. Otherwise a word could be loaded partly old
 and partly reset, and a cleared event toggle would raise a false interrupt.
 
+``reset_sync`` registers the combinations that the ``hclk`` side of the
+crossings uses: the receiver hold, the source clear (``h_rst`` and
+``h_rst_echo``) and the send hold. Each slice and the prescaler register the
+``pclk`` combinations locally from ``p_rst``, ``h_rst_p`` and ``p_rst_echo``.
+The ``pclk`` sources therefore clear one cycle after their condition, and the
+``hclk`` receivers are held for one cycle after ``p_rst_h`` falls to cover
+that cycle.
+
 A source sends only while its receiver is out of reset. An ``hclk`` source
 waits while ``p_rst_h`` or ``h_rst_echo`` is high, and a ``pclk`` source waits
 while ``h_rst_p`` or ``p_rst_echo`` is high. The echo of the source's own
@@ -361,8 +397,10 @@ The retrain bit of a link is set by a write of 1 to LINK_CTRL.retrain since
 the last transfer, and becomes one ``cfg_retrain`` pulse. Writes made while a
 transfer is in flight are merged into the next one. The ``pclk`` copy, which
 drives the tile's ``cfg_*`` inputs, is reset only by ``p_rst`` and survives
-``hresetn``. ``cfg_valid`` is cleared by ``p_rst`` and set by the first load
-after it. The configuration is sent whenever the ``pclk`` domain leaves reset,
+``hresetn``. ``cfg_valid`` is cleared by ``p_rst`` and set once both the
+tile's configuration and the PRESCALE and TRAIN_CTRL word have been loaded
+after it, so that no link trains on a stale ``cfg_fast_train`` or tick
+period. The configuration is sent whenever the ``pclk`` domain leaves reset,
 and the register file's reset values are sent when ``hresetn`` rises, in both
 cases like a normal write.
 
@@ -387,22 +425,26 @@ The lengths follow from the crossing rules. A two-flop synchronizer takes at
 most three cycles of its destination clock. For the ``pclk`` reset, counted
 from the edge at which ``p_rst`` rises:
 
-#. ``p_rst_h`` rises within 6 ns and ``p_rst_echo`` within 9 ns.
-#. The ``pclk`` sources clear at the next edge, by 10 ns.
-#. Their cleared toggles pass the ``hclk`` synchronizers by 16 ns.
-#. The ``hclk`` receivers must still be in reset then. They leave it when
-   ``p_rst_h`` falls, at least 2 ns after ``p_rst`` falls.
+#. The synchronizer of ``p_rst_h`` rises within 6 ns and ``p_rst_echo``
+   within 9 ns.
+#. The slices register the source clear, and the ``pclk`` sources clear by
+   11 ns.
+#. Their cleared toggles pass the ``hclk`` synchronizers by 17 ns.
+#. The ``hclk`` receivers must still be in reset in the cycle after that.
+   They leave it two ``hclk`` cycles after the synchronizer of ``p_rst_h``
+   falls, at least 6 ns after ``p_rst`` falls.
 
-``p_rst`` must therefore stay high for at least 14 ns. The three-flop
+``p_rst`` must therefore stay high for at least 13 ns. The three-flop
 synchronizer shortens the pulse by at most one cycle, so 16 cycles at
-``prst_n`` leave at least one cycle of margin.
+``prst_n`` leave two cycles of margin.
 
-For the ``hclk`` reset, counted from the ``hclk`` edge at which ``h_rst``
-rises, ``h_rst_p`` rises within 3 ns, ``h_rst_echo`` within 8 ns, the ``hclk``
-sources clear by 10 ns and the cleared values pass the ``pclk`` synchronizers
-by 13 ns. The ``pclk`` receivers leave reset at least 1 ns after ``h_rst``
-falls, so ``hresetn`` must be low for at least 12 ns, six ``hclk`` cycles.
-Eight cycles leave two cycles of margin.
+For the ``hclk`` reset, counted from the ``hclk`` edge at which ``hresetn``
+falls, ``h_rst_p`` rises within 3 ns and ``h_rst_echo`` within 8 ns. The
+registered source clear acts at 12 ns, and the cleared values pass the
+``pclk`` synchronizers by 15 ns. The ``pclk`` receivers, held through a
+register in each slice, leave reset at least 2 ns after ``hresetn`` rises.
+``hresetn`` must therefore be low for at least 14 ns, seven ``hclk`` cycles,
+and eight cycles leave one cycle of margin.
 
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
