@@ -1,0 +1,89 @@
+source /opt/signoff/sdc.tcl
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# ports by interface
+set pipe_inputs [get_ports {pipe_rx_* pipe_eq_ack}]
+set pipe_outputs [get_ports {pipe_tx_* pipe_rate pipe_eq_req}]
+set link_inputs [get_ports {ll_tx_data ll_tx_sync ll_tx_valid ll_tx_os_ack}]
+set link_outputs [get_ports {ll_rx_* ll_tx_ready ll_tx_os_req ll_link_up ll_link_rate}]
+set bus_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready hresetn}]
+set bus_outputs [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp irq}]
+set control_ports [get_ports {pclk hclk prst_n tclk* test_mode scan_en scan_in* scan_out*}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [concat $pipe_inputs $pipe_outputs]
+set_load 10 [concat $link_inputs $link_outputs $bus_inputs $bus_outputs $control_ports]
+
+# Budgets count from the mean clock arrival at the registers, since the PHY
+# and the link layer are built to the same insertion delay.
+set outside [at_mean_arrival $port_clock]
+
+# pipe, south edge
+set_input_delay {*}$outside -max 350 $pipe_inputs
+set_input_delay {*}$outside -min 0 $pipe_inputs
+set_output_delay {*}$outside -max 350 $pipe_outputs
+set_output_delay {*}$outside -min 0 $pipe_outputs
+
+# link layer, north edge
+set_input_delay {*}$outside -max 500 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 500 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# ahb-lite, reset and interrupt
+# hresetn is released on an hclk edge, so it is timed like the bus.
+set outside [at_mean_arrival $bus_clock]
+set_input_delay {*}$outside -max 1100 $bus_inputs
+set_input_delay {*}$outside -min 0 $bus_inputs
+set_output_delay {*}$outside -max 1100 $bus_outputs
+set_output_delay {*}$outside -min 0 $bus_outputs
+
+# pclk to hclk
+proc bound_crossings {} {
+  # pclk and hclk are asynchronous. Every path between them ends in a
+  # synchronizer or in held data that a synchronized request loads, so it is
+  # bounded to one pclk period in place of a timed check, and has no hold check.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks hclk]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks pclk]
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks hclk] -to [get_clocks pclk]
+
+  # prst_n is asynchronous and reaches only the first stage of its
+  # synchronizer, so it is bounded to one pclk period and has no hold check.
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports prst_n]
+  set_false_path -hold -from [get_ports prst_n]
+}
+
+# scan chains on the test clocks, chain c on tclk(c div 4)
+proc scan_chain_delays {} {
+  foreach group {0 1 2 3} {
+    set chains [lmap chain {0 1 2 3} {expr {4 * $group + $chain}}]
+    set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+    set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
+    set outside [at_mean_arrival tclk$group]
+    set_input_delay {*}$outside -max 250 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 250 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# scan_en falls for capture
+# The test controller drops scan_en at the last tclk3 shift edge, 7.5 ns after
+# the tclk0 edge that it is counted from, and it must reach every tile before
+# tclk0 captures. The controller takes the budget above 7.5 ns.
+proc scan_enable_window {budget} {
+  set outside [at_mean_arrival tclk0]
+  set_input_delay {*}$outside -max $budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 7500 [get_ports scan_en]
+
+  # tclk1 to tclk3 capture one period after the tclk0 edge that launches
+  # scan_en, since their last shift edges still need it high.
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks {tclk1 tclk2 tclk3}]
+}

@@ -1,0 +1,27 @@
+create_clock -name pclk -period 1000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+foreach group {0 1 2 3} {
+  set rise [expr {2500 * $group}]
+  create_clock -name tclk$group -period 10000 -waveform [list $rise [expr {$rise + 5000}]] [get_ports tclk$group]
+}
+set_clock_uncertainty -setup 200 [get_clocks tclk*]
+set_clock_uncertainty -hold 8 [get_clocks tclk*]
+
+# test_mode and scan_en stay free, so that one repair pass closes the
+# functional and the shift paths. Every flop sits behind a clock mux that
+# passes either its functional clock or its test clock, never both.
+set_clock_groups -logically_exclusive -group {pclk hclk} -group {tclk0 tclk1 tclk2 tclk3}
+
+set port_clock pclk
+set bus_clock hclk
+source [file join [file dirname [info script]] brezice_cluster_common.sdc]
+
+bound_crossings
+scan_chain_delays
+scan_enable_window 8000

@@ -1,0 +1,30 @@
+create_clock -name pclk -period 1000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# functional mode: the clock muxes pass pclk and hclk and scan is off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The test clocks run straight to the tiles' own clock muxes, which pass pclk
+# here, but the tiles' views cannot see test_mode. They are held low instead.
+set_case_analysis 0 [get_ports {tclk0 tclk1 tclk2 tclk3}]
+
+set port_clock pclk
+set bus_clock hclk
+source [file join [file dirname [info script]] brezice_cluster_common.sdc]
+
+bound_crossings
+
+# idle scan chains
+# scan_out leaves the last tile's lockup latch, which opens on the falling
+# edge, so it is counted from that edge.
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 250 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -clock_fall -max 250 [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports scan_out*]

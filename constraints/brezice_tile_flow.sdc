@@ -1,0 +1,21 @@
+create_clock -name pclk -period 1000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+foreach group {0 1 2 3} {
+  set rise [expr {2500 * $group}]
+  create_clock -name tclk$group -period 10000 -waveform [list $rise [expr {$rise + 5000}]] [get_ports tclk$group]
+}
+set_clock_uncertainty -setup 200 [get_clocks tclk*]
+set_clock_uncertainty -hold 8 [get_clocks tclk*]
+
+# test_mode and scan_en stay free, so that one repair pass closes the
+# functional and the shift paths. Every flop sits behind a clock mux that
+# passes either pclk or its test clock, never both.
+set_clock_groups -logically_exclusive -group pclk -group {tclk0 tclk1 tclk2 tclk3}
+
+set port_clock pclk
+source [file join [file dirname [info script]] brezice_tile_common.sdc]
+
+scan_chain_delays
+scan_enable_window 8800
