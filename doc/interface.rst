@@ -136,26 +136,32 @@ in the cycle in which ``ll_link_up`` rises is completed with idle words, and
 the first data slot opens the next block. When the link leaves L0,
 ``ll_tx_ready`` is low from the cycle in which ``ll_link_up`` falls. If that
 cycle is valid and no set is being sent, it carries an idle word. At Gen3+
-idle words then complete the open block before the first ordered set.
+idle words then complete the open block, and the tile ends the data stream
+with an EDS token (1Fh, 80h, 90h, 00h) as the last word of that block on
+every lane of the link. When no block is open, one idle block is sent with
+EDS as its last word. The first ordered set follows. The token is scrambled
+like data. A stream that the link layer has already ended for an acknowledged
+SKP set gets no second EDS. Config.Idle and Recovery.Idle end their idle
+data in the same way when they leave for Hot Reset or Disabled.
 
 Ordered-set handshake. The tile sends a SKP ordered set only when the link
-layer has made room for it. At Gen3+ a set falls due at the end of every
-370th data block of L0, and at Gen1/2 after every 590th data slot. The count
-runs from the first data slot of L0 without a break and is not restarted by
-the sets. ``ll_tx_os_req[k]`` rises in the cycle after the data slot that
-completes the count and stays high until the acknowledge. The link layer ends
-its packet, places the EDS token at Gen3+, and raises ``ll_tx_os_ack[k]`` for
-one cycle in a data slot in which the request is high. At Gen3+ only the
-third slot of a block counts. An acknowledge in any other cycle is ignored.
-The next data slot after the acknowledge is the last before the set, and the
-set follows in the next valid cycles. The request falls two cycles after the
-acknowledge, and at Gen3+ the first data slot after the set opens a new
-block.
+layer has made room for it. The tile counts data blocks at Gen3+ and data
+slots at Gen1/2. The count starts on entry to L0, restarts when a set is sent
+and stops at its due point, 369 blocks or 588 slots. ``ll_tx_os_req[k]`` rises
+in the cycle after the data slot that brings the count to the due point and
+stays high until the acknowledge. The link layer ends its packet, places the
+EDS token at Gen3+, and raises ``ll_tx_os_ack[k]`` for one cycle in a data
+slot in which the request is high. At Gen3+ only the third slot of a block
+counts. An acknowledge in any other cycle is ignored. The next data slot after
+the acknowledge is the last before the set, and the set follows in the next
+valid cycles. The request falls two cycles after the acknowledge, and at Gen3+
+the first data slot after the set opens a new block. With the earliest
+acknowledge the sets are 370 blocks (590 slots) apart. A later acknowledge
+lengthens only the interval in which it falls.
 
-A set that falls due while the request is high, or between the acknowledge
-and the start of the set, is merged with the one pending, and one set is
-sent. Leaving L0 withdraws the request, and an acknowledged set that has not
-started by the cycle in which ``ll_link_up`` falls is not sent.
+``ll_tx_os_req`` is low whenever ``ll_link_up`` is low. Leaving L0 withdraws
+the request, and an acknowledged set that has not started by the cycle in
+which ``ll_link_up`` falls is not sent.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +182,8 @@ port                           dir   function
 ``cfg_target_width[15:0]``     in    per link: 1, 2, 4 or 8, capped at the bifurcation
                                      width. Other values act as the next lower of these,
                                      and 0 as 1
-``cfg_hot_reset[3:0]``         in    per link: direct Hot Reset
+``cfg_hot_reset[3:0]``         in    per link: direct Hot Reset, and hold the link in Hot
+                                     Reset or Detect.Quiet while high
 ``cfg_disable[3:0]``           in    per link: direct Disabled, and hold it while high
 ``cfg_retrain[3:0]``           in    per link: one-cycle pulse, retrain from L0
 ``timeout_tick``               in    one-cycle pulse from the cluster's prescaler
@@ -186,10 +193,11 @@ port                           dir   function
 ``sts_reversed[3:0]``          out   per link: lane reversal in use
 ``sts_bifurcation[1:0]``       out   bifurcation in force
 ``sts_cfg_pending``            out   a bifurcation or steering value waits to be applied
-``evt_link_up[3:0]``           out   one-cycle pulse on entry to L0 from another state
-                                     than Recovery
-``evt_link_down[3:0]``         out   one-cycle pulse on leaving L0 or Recovery for Detect,
-                                     Hot Reset or Disabled
+``evt_link_up[3:0]``           out   one-cycle pulse on entry to L0 while the link is not
+                                     up. The link is up from this pulse to its next
+                                     ``evt_link_down``
+``evt_link_down[3:0]``         out   one-cycle pulse on entry to Detect.Quiet, Hot Reset or
+                                     Disabled while the link is up
 ============================== ===== =========================================================
 
 Cluster ports
@@ -294,12 +302,17 @@ Bifurcation and steering
 
 A new ``cfg_bifurcation`` or ``cfg_steer`` value is pending until every LTSSM
 of the tile is quiescent, and is then applied in one cycle. An LTSSM is
-quiescent in Detect.Quiet, and in Disabled once its EIOS has been sent and the
-receivers of its lanes are in electrical idle. A link that the bifurcation in
-force does not use stays in Detect.Quiet. While a value is pending, the old
-one stays in force, ``sts_cfg_pending`` is high, and links in Detect.Quiet
-stay there. A value written back to the one in force clears the pending
-state.
+quiescent in Detect.Quiet once its rate is back at Gen1, and in Disabled once
+its EIOS has been sent and the receivers of its lanes are in electrical idle.
+In both states its lanes must also have been in electrical idle for eight
+cycles, counted at the LTSSM's transmit command, four cycles ahead of
+``pipe_tx_elecidle``. A value is therefore applied at least six cycles after
+``pipe_tx_elecidle`` has risen on the lanes of such a link, and no lane
+changes its rate or its link while the last words of its link are still
+leaving. A link that the bifurcation in force does not use stays in
+Detect.Quiet. While a value is pending, the old one stays in force,
+``sts_cfg_pending`` is high, and links in Detect.Quiet stay there. A value
+written back to the one in force clears the pending state.
 
 Steering maps logical position ``i`` to physical lane ``cfg_steer[3i+2:3i]``.
 Reversal of link ``k`` then maps its logical lane ``j`` to position
@@ -389,9 +402,9 @@ code state                   behaviour
 0    Detect.Quiet            Lanes in electrical idle, rate Gen1. To Detect.Active after
                              12 ticks, or when a candidate lane leaves electrical idle.
                              Held while ``cfg_valid`` is low, while the link is unused,
-                             while ``cfg_disable`` is high and while a bifurcation or
-                             steering value is pending. The ticks count from the end of
-                             the hold.
+                             while ``cfg_disable`` or ``cfg_hot_reset`` is high and while
+                             a bifurcation or steering value is pending. The ticks count
+                             from the end of the hold.
 1    Detect.Active           One cycle. Candidates are the link's first target-width
                              positions. Those with ``pipe_rx_detected`` form the lane
                              set. None: Detect.Quiet. Else Polling.Active.
@@ -445,10 +458,11 @@ code state                   behaviour
                              24 ticks: Detect.Quiet.
 14   Recovery.Idle           Directed Hot Reset: Hot Reset. Directed disable: Disabled.
                              Else as Config.Idle, to L0.
-15   Hot Reset               Send TS1 with the Hot Reset bit for 2 ticks, then
-                             Detect.Quiet. Also entered from Recovery.RcvrLock,
-                             Recovery.RcvrCfg and Recovery.Idle when every lane holds a
-                             TS1 with the Hot Reset bit.
+15   Hot Reset               Send TS1 with the Hot Reset bit for at least 2 ticks and
+                             until ``cfg_hot_reset`` is low, then Detect.Quiet. Also
+                             entered from Recovery.RcvrLock, Recovery.RcvrCfg and
+                             Recovery.Idle when every lane holds a TS1 with the Hot
+                             Reset bit.
 16   Disabled                Send 16 TS1 with the Disable Link bit, one EIOS, then
                              electrical idle. Leave for Detect.Quiet when ``cfg_disable``
                              is low. Also entered from Config.Linkwidth.Start when

@@ -39,7 +39,8 @@ and the control, which is a bank of four LTSSMs and the consensus arbiter.
    * - ``lane_tx`` x8
      - 5,600
      - TS1, TS2, EIEOS, EIOS, SDS and SKP words from the link's transmit
-       command, data and idle words, scrambler, PIPE transmit register
+       command, data and idle words, the EDS token, scrambler, PIPE
+       transmit register
    * - ``lane_crossbar``
      - 4,000 at 8 sources
      - steering of 35-bit lane words (data, sync and valid) between physical
@@ -82,7 +83,7 @@ The control and the datapath meet at the signals below. Their types are in
      - per link, what its lanes send for the word offered at ``ll_tx`` in
        this cycle or in its place (``tx_cmd_t``). The kind is data in
        every cycle in which ``ll_tx_ready`` is high, and in the cycles of
-       idle words.
+       idle words and of the EDS token, which a flag of the command marks.
    * - ``lane_ctrl[8]``
      - control, lane units
      - per physical lane: active, link, logical lane number and rate
@@ -138,7 +139,8 @@ T1    ``ll_tx_*`` input register per slot. Per physical lane, the command
       link's set is given electrical idle.
 T2    crossbar select per physical lane, registered. The lane's command and
       ready bit are registered once more to stay beside its word.
-T3    ``lane_tx`` forms the word: ordered-set word, data, idle word or gap
+T3    ``lane_tx`` forms the word: ordered-set word, data, idle word, EDS
+      token or gap
 T4    scrambled word in the PIPE transmit register. ``pipe_tx_valid`` is
       low for a gap or electrical idle, ``pipe_tx_elecidle`` high for
       electrical idle.
@@ -171,7 +173,11 @@ specification under States. The crossbar selects and ``lane_ctrl`` are
 registered and change only while the link concerned is outside L0.
 
 An LTSSM changes its rate only after its command has been electrical idle for
-eight cycles, when the words before the idle have left T1 to T4.
+eight cycles, when the words before the idle have left T1 to T4. It counts as
+quiescent for a bifurcation or steering change only after the same eight
+cycles, and in Detect.Quiet only once its rate is back at Gen1, so a new
+value never moves a lane, or changes its rate, under words that are still in
+T1 to T4.
 
 Cluster top
 -----------
@@ -688,12 +694,12 @@ At Gen5 ``valid`` is low one cycle in 65, so a lane carries 1000 x 64/65 =
 for receive and at ``pipe_tx_*`` for transmit and must be at least 984.
 
 At ``ll_tx_*`` a SKP ordered set replaces one block of four words every 370
-data blocks, and 1480 of each 1484 valid slots carry data. The accepted rate
-is 984.6 x 1480/1484 = 981.96 words per 1000 cycles, and
-``ll_tx_words_per_kcycle`` must be at least 981. A single window of 1000
-cycles can hold 16 gaps and a whole set and count 980. Both figures are
-therefore counted over at least 30,000 cycles of L0 and scaled to 1000 cycles.
-Over that span the count is within 0.2 of the mean.
+data blocks when the link layer acknowledges at once, and 1480 of each 1484
+valid slots carry data. The accepted rate is 984.6 x 1480/1484 = 981.96 words
+per 1000 cycles, and ``ll_tx_words_per_kcycle`` must be at least 981. A
+single window of 1000 cycles can hold 16 gaps and a whole set and count 980.
+Both figures are therefore counted over at least 30,000 cycles of L0 and
+scaled to 1000 cycles. Over that span the count is within 0.2 of the mean.
 
 Latency
 ~~~~~~~

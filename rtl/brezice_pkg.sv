@@ -77,6 +77,7 @@ package brezice_pkg;
     logic [3:0] kind;
     logic [2:0] word;        // word of the ordered set, 0..3 at Gen3+, 0..7 at Gen1/2
     logic       block_start; // Gen3+ data word that opens a block
+    logic       eds;         // Gen3+ data word that ends the stream with EDS
     logic       gen3;        // 128b/130b framing
     logic       link_pad;    // send PAD in the link field
     logic       lane_pad;    // send PAD in the lane field

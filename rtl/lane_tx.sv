@@ -18,6 +18,7 @@ module lane_tx
 
   localparam logic [31:0] EIEOS_WORD = 32'hFF00FF00;
   localparam logic [31:0] SDS_WORD   = {{3{SYM_SDS_BODY}}, SYM_SDS};
+  localparam logic [31:0] EDS_WORD   = 32'h0090801F;
 
   logic rst_q;
 
@@ -69,7 +70,10 @@ module lane_tx
           word = tx_cmd.word == 3'd0 ? SDS_WORD : {4{SYM_SDS_BODY}};
         end
         TXK_DATA: begin
-          word = accept ? tx_data : 32'd0;
+          if (tx_cmd.eds)
+            word = EDS_WORD;
+          else
+            word = accept ? tx_data : 32'd0;
           k = tx_cmd.block_start ? SYNC_DATA : 2'b00;
         end
         default: begin

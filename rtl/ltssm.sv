@@ -65,8 +65,8 @@ module ltssm
   localparam logic [10:0] IDLE_WORDS = 11'd16;
   localparam logic [10:0] LINKWIDTH_TS = 11'd2;
   localparam logic [10:0] SPEED_IDLE_CYCLES = 11'd1024;
-  localparam logic [9:0]  SKP_LAST_BLOCK = 10'd369;
-  localparam logic [9:0]  SKP_LAST_SLOT = 10'd589;
+  localparam logic [9:0]  SKP_DUE_BLOCK = 10'd369;
+  localparam logic [9:0]  SKP_DUE_SLOT = 10'd588;
   localparam logic [4:0]  TS_PER_EIEOS = 5'd31;
   localparam logic [5:0]  TICKS_QUIET = 6'd12;
   localparam logic [5:0]  TICKS_SHORT = 6'd2;
@@ -98,11 +98,6 @@ module ltssm
       RATE_GEN4: return !frame[6] && !frame[0];
       default:   return !frame[6];
     endcase
-  endfunction
-
-  function automatic logic is_recovery(input logic [4:0] code);
-    return code == ST_REC_RCVRLOCK || code == ST_REC_RCVRCFG || code == ST_REC_SPEED
-           || code == ST_REC_EQ || code == ST_REC_IDLE;
   endfunction
 
   logic [4:0] state_q;
@@ -152,8 +147,8 @@ module ltssm
   logic [3:0]  os_kind_q;
   logic [2:0]  os_word_q;
   logic        os_fresh_q;
+  logic        stream_open_q;
   logic [9:0]  skp_count_q;
-  logic        skp_due_q;
   logic        os_req_q;
   logic        ack_window_q;
   logic        skp_go_q;
@@ -223,13 +218,19 @@ module ltssm
   logic [3:0] os_kind_d;
   logic [2:0] os_word_d;
   logic       block_open;
+  logic       closing;
   logic       next_elecidle;
   logic       word_valid;
   logic       os_start;
   logic       os_done;
   logic       data_slot;
+  logic       stream_open_d;
 
+  // At gen3+ the state closes its data stream with EDS in the last word of a block,
+  // and adds an idle block when the stream stopped at a block boundary. SKP sets
+  // follow the link layer's own EDS and are left out.
   assign block_open = gen3 && slot_q != 2'd0;
+  assign closing = stream_open_q && want != TXK_DATA && want != TXK_SKP && want != TXK_ELECIDLE;
   assign next_elecidle = want == TXK_ELECIDLE && !os_busy_q && !block_open;
 
   // frame counter, with the valid bit of the following cycle kept one cycle ahead
@@ -268,6 +269,7 @@ module ltssm
     cmd_d = cmd_q;
     cmd_d.word = 3'd0;
     cmd_d.block_start = 1'b0;
+    cmd_d.eds = 1'b0;
     cmd_d.lfsr_load = 1'b0;
     cmd_d.gen3 = gen3;
     ready_d = 1'b0;
@@ -294,11 +296,12 @@ module ltssm
       end else begin
         os_word_d = os_word_q + 3'd1;
       end
-    end else if (want == TXK_DATA || block_open) begin
+    end else if (want == TXK_DATA || block_open || closing) begin
       // At gen3+ a set waits for the open block to end, and on entry to L0 the idle
       // block already open is finished before the first data slot.
       cmd_d.kind = TXK_DATA;
       cmd_d.block_start = gen3 && slot_q == 2'd0;
+      cmd_d.eds = closing && slot_q == 2'd3;
       ready_d = state_q == ST_L0 && want == TXK_DATA && (l0_aligned_q || !gen3 || slot_q == 2'd0);
       slot_d = gen3 ? slot_q + 2'd1 : 2'd0;
       data_slot = 1'b1;
@@ -314,6 +317,16 @@ module ltssm
       os_start = 1'b1;
       slot_d = 2'd0;
     end
+  end
+
+  // gen3+ data stream open
+  always_comb begin
+    if (!gen3 || next_elecidle || os_start || skp_arm)
+      stream_open_d = 1'b0;
+    else if (data_slot)
+      stream_open_d = !cmd_d.eds;
+    else
+      stream_open_d = stream_open_q;
   end
 
   logic ts_done;
@@ -350,7 +363,7 @@ module ltssm
   logic partner_disable;
   logic [10:0] poll_ts;
 
-  assign hold_quiet = !train_enable || cfg_disable;
+  assign hold_quiet = !train_enable || cfg_disable || cfg_hot_reset;
   assign directed = cfg_retrain || cfg_hot_reset || cfg_disable;
   assign partner_hot_reset = settled && all_hot_reset;
   assign partner_disable = settled && all_disable;
@@ -498,7 +511,7 @@ module ltssm
       end
 
       ST_HOT_RESET: begin
-        if (timer_q >= TICKS_SHORT)
+        if (timer_q >= TICKS_SHORT && !cfg_hot_reset)
           next_state = ST_DETECT_QUIET;
       end
 
@@ -563,7 +576,7 @@ module ltssm
       speed_declined_q <= 1'b0;
       eq_done_q <= 3'd0;
       new_rate_q <= RATE_GEN1;
-      idle_run_q <= 4'd0;
+      idle_run_q <= IDLE_SETTLED;
     end else begin
       state_q <= next_state;
       count_q <= count_d;
@@ -641,36 +654,35 @@ module ltssm
   // transmit sequencer
   logic       ready_next;
   logic       block_end;
-  logic       skp_last;
+  logic       skp_due;
   logic [9:0] skp_count_d;
   logic       os_req_d;
 
   assign ready_next = ready_d && next_state == ST_L0;
 
-  // A set falls due after every 370 data blocks (590 data slots at gen1/2) of L0,
-  // counted without a break, so a prompt acknowledge gives one set per 370 blocks.
-  assign block_end = ready_next && (!gen3 || slot_q == 2'd3);
-  assign skp_last = skp_count_q == (gen3 ? SKP_LAST_BLOCK : SKP_LAST_SLOT);
+  // The count of data blocks (data slots at gen1/2) restarts with each set and
+  // stops at the due point, so a prompt acknowledge gives one set per 370 blocks
+  // (590 slots) and a late one never shortens the next interval.
+  assign block_end = ready_d && (!gen3 || slot_q == 2'd3);
+  assign skp_due = skp_count_q == (gen3 ? SKP_DUE_BLOCK : SKP_DUE_SLOT);
 
   always_comb begin
-    if (state_q != ST_L0)
+    if (state_q != ST_L0 || (os_start && want == TXK_SKP))
       skp_count_d = 10'd0;
-    else if (block_end && skp_last)
-      skp_count_d = 10'd0;
-    else if (block_end)
+    else if (block_end && !skp_due)
       skp_count_d = skp_count_q + 10'd1;
     else
       skp_count_d = skp_count_q;
   end
 
-  // a set that falls due while the last one is still outstanding is merged with it
+  // the request follows ll_link_up down in the same cycle
   always_comb begin
-    if (state_q != ST_L0)
+    if (next_state != ST_L0)
       os_req_d = 1'b0;
     else if (os_req_q)
       os_req_d = !ack_hit;
     else
-      os_req_d = skp_due_q && !skp_go_q && !skp_armed_q && !skp_arm;
+      os_req_d = skp_due && !skp_go_q && !skp_armed_q && !skp_arm;
   end
 
   always_ff @(posedge clk) begin
@@ -689,8 +701,8 @@ module ltssm
       os_kind_q <= TXK_ELECIDLE;
       os_word_q <= 3'd0;
       os_fresh_q <= 1'b0;
+      stream_open_q <= 1'b0;
       skp_count_q <= 10'd0;
-      skp_due_q <= 1'b0;
       os_req_q <= 1'b0;
       ack_window_q <= 1'b0;
       skp_go_q <= 1'b0;
@@ -705,8 +717,8 @@ module ltssm
       os_busy_q <= os_busy_d;
       os_kind_q <= os_kind_d;
       os_word_q <= os_word_d;
+      stream_open_q <= stream_open_d;
       skp_count_q <= skp_count_d;
-      skp_due_q <= state_q == ST_L0 && block_end && skp_last;
       os_req_q <= os_req_d;
 
       // a set started as the state changes belongs to the old state and is not counted
@@ -729,8 +741,11 @@ module ltssm
   end
 
   // outputs to status, the arbiter and the bank
+  logic idle_settled;
+  logic next_down;
   logic quiescent_q;
   logic link_up_q;
+  logic was_up_q;
   logic evt_up_q;
   logic evt_down_q;
   logic eq_request_q;
@@ -741,10 +756,14 @@ module ltssm
   logic set_accept_q;
   logic set_reverse_q;
 
+  assign idle_settled = idle_run_q == IDLE_SETTLED;
+  assign next_down = next_state == ST_DETECT_QUIET || next_state == ST_HOT_RESET || next_state == ST_DISABLED;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       quiescent_q <= 1'b1;
       link_up_q <= 1'b0;
+      was_up_q <= 1'b0;
       evt_up_q <= 1'b0;
       evt_down_q <= 1'b0;
       eq_request_q <= 1'b0;
@@ -755,13 +774,17 @@ module ltssm
       set_accept_q <= 1'b0;
       set_reverse_q <= 1'b0;
     end else begin
-      quiescent_q <= next_state == ST_DETECT_QUIET
-                     || (next_state == ST_DISABLED && eios_sent_d && all_elecidle);
+      quiescent_q <= idle_settled && ((next_state == ST_DETECT_QUIET && rate_q == RATE_GEN1)
+                                      || (next_state == ST_DISABLED && eios_sent_d && all_elecidle));
       link_up_q <= next_state == ST_L0;
-      evt_up_q <= enter && next_state == ST_L0 && state_q == ST_CFG_IDLE;
-      evt_down_q <= enter && (state_q == ST_L0 || is_recovery(state_q))
-                    && (next_state == ST_DETECT_QUIET || next_state == ST_HOT_RESET
-                        || next_state == ST_DISABLED);
+
+      // a link is up from its link-up event to its link-down event
+      if (enter && next_state == ST_L0)
+        was_up_q <= 1'b1;
+      else if (enter && next_down)
+        was_up_q <= 1'b0;
+      evt_up_q <= enter && next_state == ST_L0 && !was_up_q;
+      evt_down_q <= enter && next_down && was_up_q;
       eq_request_q <= next_state == ST_REC_EQ;
       set_clear_q <= next_state == ST_DETECT_QUIET;
       set_detect_q <= next_state == ST_DETECT_ACTIVE;
