@@ -100,10 +100,19 @@ module brezice_tile
     end
   end
 
-  always_ff @(posedge clk_group[0]) begin
+  // spread over the groups to keep the scan groups equal
+  always_ff @(posedge clk_group[1]) begin
     cfg_bifurcation_q <= cfg_bifurcation;
-    cfg_steer_q <= cfg_steer;
+  end
+
+  always_ff @(posedge clk_group[2]) begin
     cfg_fast_train_q <= cfg_fast_train;
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_steer_input
+    always_ff @(posedge clk_group[i/2]) begin
+      cfg_steer_q[3*i+:3] <= cfg_steer[3*i+:3];
+    end
   end
 
   // per-link inputs, in the link's group

@@ -57,7 +57,6 @@ module consensus_arbiter
   output logic [3:0]         sts_reversed
 );
 
-  localparam logic [23:0] STEER_IDENTITY = 24'hFAC688;
 
   // link width of a bifurcation, less one
   function automatic logic [2:0] width_mask(input logic [1:0] bifurcation);
@@ -191,18 +190,27 @@ module consensus_arbiter
   always_ff @(posedge clk_group[0]) begin
     if (rst_q[0]) begin
       bifurcation_q <= 2'd0;
-      steer_written_q <= STEER_IDENTITY;
-      steer_q <= STEER_IDENTITY;
       pending_q <= 1'b0;
       train_enable_q <= 1'b0;
     end else begin
       if (apply) begin
         bifurcation_q <= cfg_bifurcation;
-        steer_written_q <= cfg_steer;
-        steer_q <= cfg_steer_ok ? cfg_steer : STEER_IDENTITY;
       end
       pending_q <= cfg_differs && !apply;
       train_enable_q <= cfg_valid && !cfg_differs;
+    end
+  end
+
+  // applied steering, each position in the group of its slots
+  for (genvar q = 0; q < 8; q++) begin : g_steer_applied
+    always_ff @(posedge clk_group[q/2]) begin
+      if (rst_q[q/2]) begin
+        steer_written_q[3*q+:3] <= 3'(q);
+        steer_q[q] <= 3'(q);
+      end else if (apply) begin
+        steer_written_q[3*q+:3] <= cfg_steer[3*q+:3];
+        steer_q[q] <= cfg_steer_ok ? cfg_steer[3*q+:3] : 3'(q);
+      end
     end
   end
 
