@@ -110,9 +110,13 @@ module brezice_tile
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_steer_input
+    logic [2:0] lane_q;
+
     always_ff @(posedge clk_group[i/2]) begin
-      cfg_steer_q[3*i+:3] <= cfg_steer[3*i+:3];
+      lane_q <= cfg_steer[3*i+:3];
     end
+
+    assign cfg_steer_q[3*i+:3] = lane_q;
   end
 
   // per-link inputs, in the link's group

@@ -203,15 +203,21 @@ module consensus_arbiter
 
   // applied steering, each position in the group of its slots
   for (genvar q = 0; q < 8; q++) begin : g_steer_applied
+    logic [2:0] written_q;
+    logic [2:0] lane_q;
+
     always_ff @(posedge clk_group[q/2]) begin
       if (rst_q[q/2]) begin
-        steer_written_q[3*q+:3] <= 3'(q);
-        steer_q[q] <= 3'(q);
+        written_q <= 3'(q);
+        lane_q <= 3'(q);
       end else if (apply) begin
-        steer_written_q[3*q+:3] <= cfg_steer[3*q+:3];
-        steer_q[q] <= cfg_steer_ok ? cfg_steer[3*q+:3] : 3'(q);
+        written_q <= cfg_steer[3*q+:3];
+        lane_q <= cfg_steer_ok ? cfg_steer[3*q+:3] : 3'(q);
       end
     end
+
+    assign steer_written_q[3*q+:3] = written_q;
+    assign steer_q[q] = lane_q;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_used
