@@ -33,7 +33,7 @@
     "files": ["model/brezice_model_pkg.sv", "model/pipe_phy.sv", "model/link_partner.sv", "tb/ahb_master.sv", "tb/brezice_cluster_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=irq", "+test=bifurcation", "+test=reset_hclk", "+test=reset_pclk"]
   },
   "spec": "doc/plan.rst",
   "model": ["model/*.sv"],
