@@ -1,0 +1,84 @@
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+
+set design_dir $::env(DESIGN_DIR)
+read_db $design_dir/3_place.odb
+source flow/common/rc.tcl
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+
+set failures 0
+proc fail {check message} {
+  puts "FAIL $check: $message"
+  incr ::failures
+}
+
+# constraints as read
+# A pattern that matches nothing is only a warning to the reader, so every
+# warning or error printed while the SDC is read fails the check.
+utl::teeStringBegin
+set read_error [catch {read_sdc $::env(SDC_FILE)} message]
+set sdc_log [utl::teeStringEnd]
+if {$read_error} {
+  fail sdc "read_sdc stopped: $message"
+}
+foreach line [split $sdc_log \n] {
+  if {[regexp {^\[(WARNING|ERROR|CRITICAL) } $line]} {
+    fail sdc $line
+  }
+}
+
+# unconstrained endpoints
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock
+set setup_log [utl::teeStringEnd]
+set unconstrained 0
+foreach line [split $setup_log \n] {
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    incr unconstrained
+    if {$unconstrained <= 20} {
+      fail unconstrained $pin
+    }
+  }
+}
+if {$unconstrained > 20} {
+  fail unconstrained "[expr {$unconstrained - 20}] more endpoints"
+}
+if {[regexp {(Warning|Error):} $setup_log] && $unconstrained == 0} {
+  fail unconstrained "check_setup: [string trim $setup_log]"
+}
+
+# supply pins
+set block [ord::get_db_block]
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] ne $type || ![$net isSpecial]} {
+      incr loose
+      if {$loose <= 20} {
+        fail supply "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$loose > 20} {
+  fail supply "[expr {$loose - 20}] more supply pins"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail supply "$net grid: $message"
+  }
+}
+
+if {$failures > 0} {
+  puts "check_flow: $failures failures with [file tail $::env(SDC_FILE)]"
+  exit 1
+}
+puts "check_flow: constraints, endpoints and supplies clean with [file tail $::env(SDC_FILE)]"
