@@ -219,3 +219,6 @@ $(CLUSTER)/2_1_floorplan.png: $(STAMPS)/cluster_picture
 
 clean:
 	rm -rf $(TILE) $(CLUSTER) build/flow/stamps build/flow/cases
+
+# clock tree, routing and views
+-include flow/backend.mk
