@@ -1,0 +1,60 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner for setup and the fast corner for hold, in the functional
+mode, in ps. Area is the standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+   * - `synth_1 <synth_1.rst>`_
+     - tile, cluster top
+     - e2e5445
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,607 and 1,735
+   * - `ir_early_tile <ir_early_tile.rst>`_
+     - tile
+     - a707007
+     - floorplan, static IR
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `tile_place_1 <tile_place_1.rst>`_
+     - tile
+     - e2e5445
+     - detailed placement
+     - +5.2
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 5,219 with taps
+   * - `cluster_mutants_1 <cluster_mutants_1.rst>`_
+     - cluster
+     - 144dd8a
+     - mutants, 23 of 30 caught
+     -
+     -
+     -
+     -
+     -
+     -
