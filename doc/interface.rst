@@ -38,6 +38,20 @@ port                      dir   function
 ``scan_out[15:0]``        out   chain outputs, from each chain's lockup latch
 ========================= ===== ==========================================================
 
+``prst_n`` is registered in the tile and once more in each unit. Let *t* be
+the first cycle at whose end ``prst_n`` is sampled low. The units are in reset
+from cycle *t* + 2, and from cycle *t* + 3 until the tile leaves reset every
+output except the data and sync words holds its reset value.
+``ll_tx_ready``, ``ll_tx_os_req``, ``ll_rx_valid``, ``ll_link_up``,
+``pipe_tx_valid``, ``pipe_eq_req`` and the events are then low, and every lane
+is in electrical idle at Gen1. The status reads Detect.Quiet, Gen1, width 0
+and bifurcation x8, with nothing pending. ``ll_tx_ready`` is low from cycle
+*t* + 2, so no word is accepted while the LTSSM behind the port is in reset.
+Words accepted in cycle *t* - 1 or later are not sent. If *u* is the first
+cycle at whose end ``prst_n`` is sampled high again, the units leave reset and
+run from cycle *u* + 2. Every LTSSM starts in Detect.Quiet, and a link accepts
+its first word only after it has trained to L0.
+
 PIPE, south edge
 ~~~~~~~~~~~~~~~~
 
@@ -112,10 +126,11 @@ Link ``k`` of width ``w`` owns logical slots ``k*w`` to ``k*w+w-1``, where
 carries logical lane ``i`` of the link.
 
 Receive. A valid word present at ``pipe_rx_*`` in cycle *t* appears on its
-slot in cycle *t* + 5 when ``ll_link_up`` of its link was high in cycle
-*t* + 3 and its logical lane is within the link's width. Data and ordered-set
+slot in cycle *t* + 5 when ``ll_link_up`` of its link is high in cycle
+*t* + 5 and its logical lane is within the link's width. Data and ordered-set
 blocks pass alike, with their sync fields. Data-block words and Gen1/2 data
-symbols are descrambled. In every other cycle ``ll_rx_valid`` is low.
+symbols are descrambled. In every other cycle ``ll_rx_valid`` is low, so it
+is high only in cycles in which ``ll_link_up`` of the slot's link is high.
 
 Transmit. ``ll_tx_ready[k]`` is a registered output, and a cycle in which it
 is high is a data slot of link ``k``. In a data slot the word on each of the
@@ -384,7 +399,9 @@ arrived in a row, up to 8. A lane *holds* a TS when its last eight were equal.
 Any other ordered set, except SKP, EIEOS and SDS, a TS that breaks off, a
 data block at Gen3+ and a Gen3+ word that belongs to no block restart the
 count. A lane *receives idle* after eight data words of 0 in a row (after
-descrambling). Lanes that the link does not use are ignored.
+descrambling). A cycle in which ``pipe_rx_elecidle`` is high restarts both
+counts, in order with the words received around it, because the lane has lost
+symbol lock. Lanes that the link does not use are ignored.
 
 States
 ~~~~~~
@@ -419,7 +436,10 @@ code state                   behaviour
 4    Config.Linkwidth.Start  Send TS1 (link k, PAD). Once any lane of the set holds a
                              TS1 with link k, send two more TS1: Linkwidth.Accept.
                              24 ticks: Detect.Quiet. Entered from Recovery.RcvrCfg, the
-                             set is first the link's first target-width positions.
+                             set is first the link's first target-width positions. Here
+                             and in Linkwidth.Accept a lane counts only with a hold that
+                             began after entry, so a lane that holds a TS1 with link k
+                             on entry must first lose that hold and gain a new one.
 5    Config.Linkwidth.Accept One cycle. Width W is the largest of 8, 4, 2, 1, up to the
                              target width and the bifurcation width, such that positions
                              0 to W-1 (normal), or w-1 down to w-W (reversed), are all
@@ -446,7 +466,8 @@ code state                   behaviour
 11   Recovery.RcvrCfg        Send TS2. When 16 are sent and every lane holds a TS2: to
                              Recovery.Speed if both sides set the speed-change bit, to
                              Config.Linkwidth.Start if the target width differs from the
-                             width in use, else Recovery.Idle. 48 ticks: Detect.Quiet.
+                             one in force at the link's last Config.Linkwidth.Accept,
+                             else Recovery.Idle. 48 ticks: Detect.Quiet.
 12   Recovery.Speed          Send one EIOS, then electrical idle for 1024 cycles. Change
                              the rate to the highest that both sides advertised. Then
                              Recovery.Equalization at Gen3+ if this rate has not been

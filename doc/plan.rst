@@ -94,7 +94,11 @@ The control and the datapath meet at the signals below. Their types are in
        each physical lane, 3 bits each
    * - ``rx_slot_en[7:0]``
      - control, tile top
-     - the slot belongs to a link in L0
+     - the slot lies within the width of its link, registered
+   * - ``rx_slot_up[7:0]``
+     - control, tile top
+     - the next value of ``ll_link_up`` of the slot's link, taken before
+       the LTSSM's output register
    * - ``lane_result[8]``
      - ``lane_rx``, arbiter
      - per physical lane: held TS and its fields, idle, EIOS seen,
@@ -116,7 +120,7 @@ R3    descrambled word ``{valid, sync[1:0], data[31:0]}``. Ordered-set
       detection and TS capture read this stage and register the lane result.
 R4    crossbar select per logical slot, registered
 R5    ``ll_rx_*`` output register, with ``ll_rx_valid`` = R4 valid and
-      ``rx_slot_en``
+      ``rx_slot_en`` and ``rx_slot_up``, so it changes with ``ll_link_up``
 ===== ====================================================================
 
 At Gen1/2 a SKP symbol leaves the LFSR unchanged. The mask of the second

@@ -147,6 +147,7 @@ module link_partner
     int          blocks_since_skp;
     int          words_since_skp;
     longint      cycle;
+    logic        reset_held = 1'b0;
 
     word_t       words [8][$];
     symbol_t     symbols [8][$];
@@ -930,6 +931,7 @@ module link_partner
     endtask
 
     task automatic clock(input logic rst_n);
+      reset_held = !rst_n;
       recv_valid = '0;
       recv_skp = '0;
       recv_eios = '0;
@@ -977,44 +979,47 @@ module link_partner
   initial
     model = new();
 
+  // a held reset changes nothing, so only its first cycle is simulated
   always @(posedge clk) begin
-    model.lane_count = lane_count;
-    model.max_rate = max_rate;
-    model.slot_base = slot_base;
-    model.gap_phase = gap_phase;
-    model.skp_interval = skp_interval;
-    model.skp_odd = skp_odd;
-    model.auto_start = auto_start;
-    model.recover = recover;
-    model.direct_ctrl = direct_ctrl;
-    model.mute = mute;
-    model.rx_data = rx_data;
-    model.rx_sync = rx_sync;
-    model.rx_valid = rx_valid;
-    model.rx_elecidle = rx_elecidle;
-    model.clock(rst_n);
-    tx_data <= model.tx_data;
-    tx_sync <= model.tx_sync;
-    tx_valid <= model.tx_valid;
-    tx_elecidle <= model.tx_elecidle;
-    sent_valid <= model.sent_valid;
-    sent_plain <= model.sent_plain;
-    sent_sync <= model.sent_sync;
-    sent_pattern <= model.sent_pattern;
-    recv_valid <= model.recv_valid;
-    recv_data <= model.recv_data;
-    recv_skp <= model.recv_skp;
-    recv_eios <= model.recv_eios;
-    recv_os_bad <= model.recv_os_bad;
-    recv_ts <= model.recv_ts;
-    recv_ts_bad <= model.recv_ts_bad;
-    recv_ts2 <= model.recv_ts2;
-    recv_ts_link <= model.recv_ts_link;
-    recv_ts_lane <= model.recv_ts_lane;
-    recv_ts_rate <= model.recv_ts_rate;
-    recv_ts_ctrl <= model.recv_ts_ctrl;
-    state <= 4'(model.state_q);
-    rate <= model.rate_q;
+    if (rst_n || !model.reset_held) begin
+      model.lane_count = lane_count;
+      model.max_rate = max_rate;
+      model.slot_base = slot_base;
+      model.gap_phase = gap_phase;
+      model.skp_interval = skp_interval;
+      model.skp_odd = skp_odd;
+      model.auto_start = auto_start;
+      model.recover = recover;
+      model.direct_ctrl = direct_ctrl;
+      model.mute = mute;
+      model.rx_data = rx_data;
+      model.rx_sync = rx_sync;
+      model.rx_valid = rx_valid;
+      model.rx_elecidle = rx_elecidle;
+      model.clock(rst_n);
+      tx_data <= model.tx_data;
+      tx_sync <= model.tx_sync;
+      tx_valid <= model.tx_valid;
+      tx_elecidle <= model.tx_elecidle;
+      sent_valid <= model.sent_valid;
+      sent_plain <= model.sent_plain;
+      sent_sync <= model.sent_sync;
+      sent_pattern <= model.sent_pattern;
+      recv_valid <= model.recv_valid;
+      recv_data <= model.recv_data;
+      recv_skp <= model.recv_skp;
+      recv_eios <= model.recv_eios;
+      recv_os_bad <= model.recv_os_bad;
+      recv_ts <= model.recv_ts;
+      recv_ts_bad <= model.recv_ts_bad;
+      recv_ts2 <= model.recv_ts2;
+      recv_ts_link <= model.recv_ts_link;
+      recv_ts_lane <= model.recv_ts_lane;
+      recv_ts_rate <= model.recv_ts_rate;
+      recv_ts_ctrl <= model.recv_ts_ctrl;
+      state <= 4'(model.state_q);
+      rate <= model.rate_q;
+    end
   end
 
 endmodule

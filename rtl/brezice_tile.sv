@@ -169,7 +169,9 @@ module brezice_tile
   logic [7:0][2:0]    sel_rx;
   logic [7:0][2:0]    sel_tx;
   logic [7:0]         rx_slot_en;
+  logic [7:0]         rx_slot_up;
   logic [7:0]         pipe_eq_ack_q;
+  logic [3:0]         link_up_next;
   logic               train_enable;
   logic [3:0]         link_used;
   logic [3:0]         any_exit_idle;
@@ -215,6 +217,7 @@ module brezice_tile
     .ll_tx_ready      (ll_tx_ready),
     .ll_tx_os_req     (ll_tx_os_req),
     .ll_link_up       (ll_link_up),
+    .link_up_next     (link_up_next),
     .ll_link_rate     (ll_link_rate),
     .pipe_eq_ack      (pipe_eq_ack_q),
     .pipe_eq_req      (pipe_eq_req),
@@ -265,7 +268,7 @@ module brezice_tile
     .cfg_steer        (cfg_steer_q),
     .cfg_target_width (cfg_target_width_q),
     .lane_result      (lane_result),
-    .link_up          (ll_link_up),
+    .link_up_next     (link_up_next),
     .link_rate        (ll_link_rate),
     .quiescent        (quiescent),
     .set_clear        (set_clear),
@@ -277,6 +280,7 @@ module brezice_tile
     .sel_rx           (sel_rx),
     .sel_tx           (sel_tx),
     .rx_slot_en       (rx_slot_en),
+    .rx_slot_up       (rx_slot_up),
     .lane_ctrl        (lane_ctrl),
     .train_enable     (train_enable),
     .link_used        (link_used),
@@ -403,6 +407,7 @@ module brezice_tile
     .rx_lane_word (rx_lane_word),
     .sel_rx       (sel_rx),
     .rx_slot_en   (rx_slot_en),
+    .rx_slot_up   (rx_slot_up),
     .ll_rx_data   (ll_rx_data),
     .ll_rx_sync   (ll_rx_sync),
     .ll_rx_valid  (ll_rx_valid),

@@ -13,7 +13,7 @@ module consensus_arbiter
 
   input  lane_result_t [7:0] lane_result,
 
-  input  logic [3:0]         link_up,
+  input  logic [3:0]         link_up_next,
   input  logic [11:0]        link_rate,
   input  logic [3:0]         quiescent,
   input  logic [3:0]         set_clear,
@@ -26,6 +26,7 @@ module consensus_arbiter
   output logic [7:0][2:0]    sel_rx,
   output logic [7:0][2:0]    sel_tx,
   output logic [7:0]         rx_slot_en,
+  output logic [7:0]         rx_slot_up,
   output lane_ctrl_t [7:0]   lane_ctrl,
 
   output logic               train_enable,
@@ -250,6 +251,7 @@ module consensus_arbiter
 
   // registered state, one copy per lane, slot or link
   logic [7:0]         active;
+  logic [7:0]         fresh;
   logic [7:0][1:0]    lane_link;
   logic [7:0][2:0]    lane_index;
   logic [7:0][2:0]    lane_number;
@@ -330,11 +332,12 @@ module consensus_arbiter
       if (rst_q[s/2])
         enable_q <= 1'b0;
       else
-        enable_q <= link_up[slot_link] && {1'b0, 3'(s) & mask} < width[slot_link];
+        enable_q <= {1'b0, 3'(s) & mask} < width[slot_link];
     end
 
     assign sel_rx[s] = sel_rx_q;
     assign rx_slot_en[s] = enable_q;
+    assign rx_slot_up[s] = link_up_next[slot_link];
   end
 
   // stage 1: lane results against the lane's link and number
@@ -398,7 +401,7 @@ module consensus_arbiter
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      linked_lane[p] = active[p] && check[p].ts1 && check[p].link;
+      linked_lane[p] = active[p] && fresh[p] && check[p].ts1 && check[p].link;
     end
     for (int q = 0; q < 8; q++) begin
       linked_position[q] = linked_lane[steer_q[q]];
@@ -453,8 +456,10 @@ module consensus_arbiter
     link_summary_t summary_q;
     logic [3:0]    accepted_width_q;
     logic          accepted_reversed_q;
+    logic [3:0]    accepted_target_q;
     logic [3:0]    width_q;
     logic          reversed_q;
+    logic [3:0]    configured_target_q;
 
     always_comb begin
       for (int p = 0; p < 8; p++) begin
@@ -483,7 +488,7 @@ module consensus_arbiter
       summary_d.all_speed = some;
       summary_d.all_idle = some;
       summary_d.all_elecidle = 1'b1;
-      summary_d.width_change = width_q != target_width[k];
+      summary_d.width_change = configured_target_q != target_width[k];
       summary_d.partner_rates = some ? 5'h1F : 5'h00;
       for (int p = 0; p < 8; p++) begin
         if (owned_candidate[p]) begin
@@ -493,7 +498,7 @@ module consensus_arbiter
         if (member[p]) begin
           summary_d.any_pad = summary_d.any_pad || check[p].pad;
           summary_d.all_pad = summary_d.all_pad && check[p].pad;
-          summary_d.any_ts1_link = summary_d.any_ts1_link || (check[p].ts1 && check[p].link);
+          summary_d.any_ts1_link = summary_d.any_ts1_link || linked_lane[p];
           summary_d.all_ts1_opposite = summary_d.all_ts1_opposite && check[p].opposite;
           summary_d.all_match = summary_d.all_match && check[p].match;
           summary_d.all_ts2 = summary_d.all_ts2 && check[p].ts2;
@@ -565,16 +570,20 @@ module consensus_arbiter
       summary_q <= summary_d;
       accepted_width_q <= accepted[4:1];
       accepted_reversed_q <= accepted[0];
+      accepted_target_q <= target_width[k];
     end
 
-    // width and reversal in use
+    // Width, reversal and the target width they were chosen for. Recovery reruns
+    // Configuration only for a new target, not for a partner narrower than the target.
     always_ff @(posedge clk_group[k]) begin
       if (rst_q[k] || apply || set_clear[k]) begin
         width_q <= 4'd0;
         reversed_q <= 1'b0;
+        configured_target_q <= 4'd0;
       end else if (set_accept[k]) begin
         width_q <= accepted_width_q;
         reversed_q <= accepted_reversed_q;
+        configured_target_q <= accepted_target_q;
       end else if (set_reverse[k]) begin
         reversed_q <= !reversed_q;
       end
@@ -614,6 +623,7 @@ module consensus_arbiter
     logic [1:0] link;
     logic [2:0] chosen_index;
     logic       active_q;
+    logic       fresh_q;
 
     assign link = lane_link[p];
     assign chosen_index = lane_index[p] ^ (accepted_reversed[link] ? mask : 3'd0);
@@ -632,6 +642,18 @@ module consensus_arbiter
     end
 
     assign active[p] = active_q;
+
+    // A TS1 hold with the link number counts in Linkwidth.Start only if it began after
+    // entry, so a lane must first be seen without one. A hold kept through Recovery
+    // would otherwise be accepted before the partner has sent a new TS1.
+    always_ff @(posedge clk_group[p/2]) begin
+      if (rst_q[p/2] || set_candidates[link])
+        fresh_q <= 1'b0;
+      else if (!(check[p].ts1 && check[p].link))
+        fresh_q <= 1'b1;
+    end
+
+    assign fresh[p] = fresh_q;
   end
 
   assign train_enable = train_enable_q;

@@ -9,6 +9,7 @@ module lane_crossbar
   input  logic [7:0][34:0] rx_lane_word,
   input  logic [7:0][2:0]  sel_rx,
   input  logic [7:0]       rx_slot_en,
+  input  logic [7:0]       rx_slot_up,
   output logic [255:0]     ll_rx_data,
   output logic [15:0]      ll_rx_sync,
   output logic [7:0]       ll_rx_valid,
@@ -116,11 +117,13 @@ module lane_crossbar
     // r5: link-layer output register
     assign r5_load = r4_valid && rx_slot_en[i];
 
+    // The valid bit takes the next value of ll_link_up from the ltssm and changes at the
+    // same edge. The word register is gated without it to keep that path short.
     always_ff @(posedge clk_group[i/2]) begin
       if (rst_q[i/2])
         r5_valid <= 1'b0;
       else
-        r5_valid <= r5_load;
+        r5_valid <= r5_load && rx_slot_up[i];
     end
 
     clock_gate u_r5_gate (

@@ -539,6 +539,8 @@ module lane_rx
   logic zero_q;
   logic nonzero_q;
   logic data_q;
+  logic r3_elecidle;
+  logic lock_lost_q;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -548,6 +550,7 @@ module lane_rx
       zero_q <= 1'b0;
       nonzero_q <= 1'b0;
       data_q <= 1'b0;
+      lock_lost_q <= 1'b1;
     end else begin
       ts_done_q <= found_next.done;
       ts_restart_q <= found_next.restart;
@@ -555,6 +558,7 @@ module lane_rx
       zero_q <= zero_next;
       nonzero_q <= nonzero_next;
       data_q <= data_next;
+      lock_lost_q <= r3_elecidle;
     end
   end
 
@@ -575,8 +579,10 @@ module lane_rx
   assign same = {field_ts2, field_link_pad, field_link, field_lane_pad, field_lane, field_rate, field_ctrl}
                 == {last_ts2, last_link_pad, last_link, last_lane_pad, last_lane, last_rate, last_ctrl};
 
+  // electrical idle at the receiver means lost symbol lock and restarts both counts,
+  // delayed to stay in order with the words
   always_comb begin
-    if (ts_restart_q || data_q)
+    if (ts_restart_q || data_q || lock_lost_q)
       ts_count_next = 4'd0;
     else if (ts_done_q && same && ts_count_q == 4'd8)
       ts_count_next = 4'd8;
@@ -634,7 +640,7 @@ module lane_rx
   logic [3:0] idle_count_next;
 
   always_comb begin
-    if (ts_restart_q || ts_done_q || nonzero_q)
+    if (ts_restart_q || ts_done_q || nonzero_q || lock_lost_q)
       idle_count_next = 4'd0;
     else if (zero_q && idle_count_q != 4'd8)
       idle_count_next = idle_count_q + 4'd1;
@@ -648,12 +654,14 @@ module lane_rx
       idle_q <= 1'b0;
       eios_q <= 1'b0;
       elecidle_q <= 1'b1;
+      r3_elecidle <= 1'b1;
       detected_q <= 1'b0;
     end else begin
       idle_count_q <= idle_count_next;
       idle_q <= idle_count_next == 4'd8;
       eios_q <= eios_seen_q || (eios_q && !(elecidle_q && !r1_elecidle));
       elecidle_q <= r1_elecidle;
+      r3_elecidle <= elecidle_q;
       detected_q <= r1_detected;
     end
   end

@@ -5,6 +5,7 @@ module ltssm
 ) (
   input  logic       clk,
   input  logic       rst,
+  input  logic       rst_early,
 
   input  logic       cfg_valid,
   input  logic       train_enable,
@@ -46,6 +47,7 @@ module ltssm
   output logic [4:0] state,
   output logic [2:0] rate,
   output logic       link_up,
+  output logic       link_up_next,
   output logic       evt_link_up,
   output logic       evt_link_down,
   output logic       quiescent,
@@ -709,7 +711,10 @@ module ltssm
       skp_armed_q <= 1'b0;
     end else begin
       cmd_q <= cmd_d;
-      ready_q <= ready_next;
+
+      // rst_early leads rst by one cycle. It keeps ll_tx_ready low in the first cycle
+      // of reset, in which an accepted word would be dropped.
+      ready_q <= ready_next && !rst_early;
       frame_q <= frame_d;
       valid_after_q <= valid_after_d;
       l0_aligned_q <= state_q == ST_L0 && next_state == ST_L0 && (l0_aligned_q || ready_next);
@@ -757,6 +762,10 @@ module ltssm
   logic set_reverse_q;
 
   assign idle_settled = idle_run_q == IDLE_SETTLED;
+
+  // The receive R5 register loads this value too, to keep ll_rx_valid from outlasting ll_link_up.
+  assign link_up_next = !rst && next_state == ST_L0;
+
   assign next_down = next_state == ST_DETECT_QUIET || next_state == ST_HOT_RESET || next_state == ST_DISABLED;
 
   always_ff @(posedge clk) begin
@@ -776,7 +785,7 @@ module ltssm
     end else begin
       quiescent_q <= idle_settled && ((next_state == ST_DETECT_QUIET && rate_q == RATE_GEN1)
                                       || (next_state == ST_DISABLED && eios_sent_d && all_elecidle));
-      link_up_q <= next_state == ST_L0;
+      link_up_q <= link_up_next;
 
       // a link is up from its link-up event to its link-down event
       if (enter && next_state == ST_L0)

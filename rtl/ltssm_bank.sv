@@ -17,6 +17,7 @@ module ltssm_bank
   output logic [3:0]       ll_tx_ready,
   output logic [3:0]       ll_tx_os_req,
   output logic [3:0]       ll_link_up,
+  output logic [3:0]       link_up_next,
   output logic [11:0]      ll_link_rate,
 
   input  logic [7:0]       pipe_eq_ack,
@@ -80,6 +81,7 @@ module ltssm_bank
     ) u_ltssm (
       .clk              (clk_group[k]),
       .rst              (rst_q[k]),
+      .rst_early        (rst),
       .cfg_valid        (cfg_valid),
       .train_enable     (train_enable),
       .link_used        (link_used[k]),
@@ -117,6 +119,7 @@ module ltssm_bank
       .state            (link_state[k]),
       .rate             (link_rate[k]),
       .link_up          (ll_link_up[k]),
+      .link_up_next     (link_up_next[k]),
       .evt_link_up      (evt_link_up[k]),
       .evt_link_down    (evt_link_down[k]),
       .quiescent        (quiescent[k]),

@@ -3,8 +3,13 @@
 module brezice_tile_tb;
   import brezice_model_pkg::*;
 
+  // the tile's default, which the x2 run's steering map relies on. expected_outcome also takes every reversal
+  // as reachable, which is certain only with 8.
   localparam int STEER_SOURCES = 8;
   localparam int RX_LATENCY = 5;
+  // gen1 is due after eight idle cycles at the transmit command, which runs four cycles ahead of
+  // pipe_tx_elecidle. The bound leaves room for the rate's own registers.
+  localparam int QUIET_RATE_CYCLES = 16;
   // four cycles from ll_tx to pipe_tx, and the partner reports a word one cycle after it samples it
   localparam int TX_REPORT = 5;
   localparam int WINDOW = 65 * 300;
@@ -148,7 +153,6 @@ module brezice_tile_tb;
   logic [7:0]    sent_valid [4];
   logic [255:0]  sent_plain [4];
   logic [15:0]   sent_sync [4];
-  logic [7:0]    sent_pattern [4];
   logic [7:0]    recv_valid [4];
   logic [255:0]  recv_data [4];
   logic [7:0]    recv_skp [4];
@@ -189,7 +193,7 @@ module brezice_tile_tb;
       .sent_valid   (sent_valid[j]),
       .sent_plain   (sent_plain[j]),
       .sent_sync    (sent_sync[j]),
-      .sent_pattern (sent_pattern[j]),
+      .sent_pattern (),
       .recv_valid   (recv_valid[j]),
       .recv_data    (recv_data[j]),
       .recv_skp     (recv_skp[j]),
@@ -369,18 +373,14 @@ module brezice_tile_tb;
     logic        idle;
   } tx_entry_t;
 
-  typedef struct packed {
-    logic [31:0] word;
-    logic [1:0]  sync;
-    longint      stamp;
-    logic        pattern;
-  } rx_entry_t;
-
   tx_entry_t tx_queue [8][$];
-  rx_entry_t rx_queue [8][$];
   int        tx_serial [8];
   longint    accepted [8];
-  logic      rx_synced [8];
+
+  // pipe_rx of the last eight cycles by physical lane, with the partner's plain word
+  logic        rx_seen_valid [8][8];
+  logic [31:0] rx_seen_word [8][8];
+  logic [1:0]  rx_seen_sync [8][8];
 
   int        slot_count [4];
   logic      acked [4];
@@ -419,11 +419,15 @@ module brezice_tile_tb;
   logic      prst_q = 1'b0;
   logic [3:0] link_up_q = '0;
   logic      reset_done = 1'b0;
+  logic      was_running = 1'b0;
+  int        reset_age = 0;
+  int        release_age = 0;
   int        previous_state [4];
   int        state_age [4];
   int        up_age [4];
-  longint    transitions_up [4];
-  longint    transitions_down [4];
+  logic      link_is_up [4];
+  longint    events_due_up [4];
+  longint    events_due_down [4];
   longint    events_up [4];
   longint    events_down [4];
   int        event_skew_age [4];
@@ -443,6 +447,25 @@ module brezice_tile_tb;
   int        polling_first [4];
   logic [7:0] eios_seen [4];
   int        rx_latency_max = 0;
+
+  // holds and timeouts
+  longint    last_tick = -1000;
+  int        hot_ticks [4];
+  int        hot_ticks_after [4];
+  longint    hot_second_tick [4];
+  logic      hot_overdue [4];
+  int        hot_high_age [4];
+  int        hot_low_age [4];
+  int        disable_high_age [4];
+  int        quiet_free_age [4];
+  int        unconfigured_age = 0;
+  int        pending_age = 0;
+  int        map_age = 0;
+  int        configured_target [4];
+
+  // rate changes against electrical idle
+  logic [23:0] rate_seen = '0;
+  int        tx_idle_age [8];
   logic [1:0] bifurcation_seen = 2'd0;
 
   // measurement window
@@ -461,15 +484,15 @@ module brezice_tile_tb;
       S_POLL_ACTIVE:   return to inside {S_DETECT_QUIET, S_POLL_CONFIG};
       S_POLL_CONFIG:   return to inside {S_DETECT_QUIET, S_LW_START};
       S_LW_START:      return to inside {S_DETECT_QUIET, S_LW_ACCEPT, S_DISABLED};
-      S_LW_ACCEPT:     return to inside {S_LANENUM_WAIT, S_DISABLED};
+      S_LW_ACCEPT:     return to inside {S_DETECT_QUIET, S_LANENUM_WAIT};
       S_LANENUM_WAIT:  return to inside {S_DETECT_QUIET, S_CFG_COMPLETE, S_DISABLED};
       S_CFG_COMPLETE:  return to inside {S_DETECT_QUIET, S_CFG_IDLE, S_DISABLED};
       S_CFG_IDLE:      return to inside {S_DETECT_QUIET, S_L0, S_DISABLED};
       S_L0:            return to == S_RCVRLOCK;
       S_RCVRLOCK:      return to inside {S_DETECT_QUIET, S_RCVRCFG, S_HOT_RESET, S_DISABLED};
       S_RCVRCFG:       return to inside {S_DETECT_QUIET, S_SPEED, S_LW_START, S_RECOVERY_IDLE, S_HOT_RESET, S_DISABLED};
-      S_SPEED:         return to inside {S_EQUALIZATION, S_RCVRLOCK, S_HOT_RESET, S_DISABLED};
-      S_EQUALIZATION:  return to inside {S_DETECT_QUIET, S_RCVRLOCK, S_HOT_RESET, S_DISABLED};
+      S_SPEED:         return to inside {S_EQUALIZATION, S_RCVRLOCK};
+      S_EQUALIZATION:  return to inside {S_DETECT_QUIET, S_RCVRLOCK};
       S_RECOVERY_IDLE: return to inside {S_DETECT_QUIET, S_L0, S_HOT_RESET, S_DISABLED};
       S_HOT_RESET:     return to == S_DETECT_QUIET;
       S_DISABLED:      return to == S_DETECT_QUIET;
@@ -480,13 +503,9 @@ module brezice_tile_tb;
   // transmit side: acceptance, handshake and what the partner saw
 
   task automatic clear_link_queues(input int k);
-    for (int s = 0; s < 8; s++) begin
-      if (slot_link(s) == k) begin
-        rx_queue[s].delete();
-        rx_synced[s] = 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (slot_link(s) == k)
         expect_skp[s] = 1'b0;
-      end
-    end
   endtask
 
   task automatic ll_accept(input longint stamp);
@@ -562,7 +581,7 @@ module brezice_tile_tb;
       noise_roll[k] <= $urandom_range(0, 5) == 0;
   endtask
 
-  task automatic check_partner_reports(input longint stamp);
+  task automatic check_partner_reports(input longint stamp, input logic in_reset);
     int s;
     int k;
     int found;
@@ -579,14 +598,14 @@ module brezice_tile_tb;
         if (recv_skp[j][q]) begin
           if (expect_skp[s])
             skp_sets[k]++;
-          else if (ll_link_up[k] && up_age[k] > 16 && partner_rate_now[j] == ll_link_rate[3*k +: 3])
+          else if (!in_reset && ll_link_up[k] && up_age[k] > 16 && partner_rate_now[j] == ll_link_rate[3*k +: 3])
             fail($sformatf("slot %0d: SKP set on pipe_tx without an acknowledge at the data slot before it", s));
           expect_skp[s] = 1'b0;
         end
         if (!recv_valid[j][q])
           continue;
         word = recv_data[j][32*q +: 32];
-        if (expect_skp[s]) begin
+        if (expect_skp[s] && !in_reset) begin
           fail($sformatf("slot %0d: data word %08h where the SKP set was due after the acknowledge", s, word));
           expect_skp[s] = 1'b0;
         end
@@ -626,93 +645,196 @@ module brezice_tile_tb;
     end
   endtask
 
-  // receive side: what the partner sent against ll_rx
+  // receive side: pipe_rx against ll_rx
 
-  task automatic record_partner_words(input longint stamp);
-    int s;
-    for (int j = 0; j < 4; j++) begin
-      if (j >= links_used() || !expect_valid[j])
-        continue;
-      for (int q = 0; q < 8; q++) begin
-        if (!sent_valid[j][q] || q >= expect_width[j])
-          continue;
-        s = j * force_width() + q;
-        rx_queue[s].push_back('{word: sent_plain[j][32*q +: 32], sync: sent_sync[j][2*q +: 2], stamp: stamp,
-                                 pattern: sent_pattern[j][q]});
-      end
+  task automatic record_pipe_rx(input longint stamp);
+    int index;
+    int j;
+    int q;
+    index = int'(stamp % 8);
+    for (int p = 0; p < 8; p++) begin
+      j = int'(lane_partner[2*p +: 2]);
+      q = int'(lane_index[3*p +: 3]);
+      rx_seen_valid[p][index] = pipe_rx_valid[p];
+      rx_seen_word[p][index] = lane_present[p] ? sent_plain[j][32*q +: 32] : pipe_rx_data[32*p +: 32];
+      rx_seen_sync[p][index] = pipe_rx_sync[2*p +: 2];
+      if (lane_present[p] && pipe_rx_valid[p] != sent_valid[j][q])
+        fail($sformatf("bench: lane %0d pipe_rx_valid %0b but partner %0d lane %0d sent %0b", p, pipe_rx_valid[p], j,
+                       q, sent_valid[j][q]));
     end
   endtask
 
+  // latency of an ll_rx word that did not come exactly RX_LATENCY cycles after pipe_rx, or -1
+  function automatic int other_latency(input int lane, input longint stamp, input logic [31:0] word,
+                                       input logic [1:0] sync);
+    int index;
+    for (int latency = 1; latency < 8; latency++) begin
+      index = int'((stamp - latency) % 8);
+      if (latency != RX_LATENCY && rx_seen_valid[lane][index] && rx_seen_word[lane][index] == word
+          && rx_seen_sync[lane][index] == sync)
+        return latency;
+    end
+    return -1;
+  endfunction
+
+  // a valid word at pipe_rx in cycle t is on ll_rx in cycle t + 5 exactly when ll_link_up is high then
   task automatic check_ll_rx(input longint stamp);
     int k;
-    int found;
-    rx_entry_t entry;
+    int position;
+    int lane;
+    int index;
+    int latency;
+    logic expected;
+    logic [31:0] word;
+    logic [1:0] sync;
+    index = int'((stamp - RX_LATENCY) % 8);
     for (int s = 0; s < 8; s++) begin
       k = slot_link(s);
-      if (ll_rx_valid[s]) begin
-        if (k >= links_used() || !ll_link_up[k] || link_state(k) != S_L0) begin
-          fail($sformatf("slot %0d: ll_rx_valid high outside L0", s));
-          continue;
-        end
-        if (s - k * force_width() >= trained_width(k)) begin
-          fail($sformatf("slot %0d: ll_rx_valid high on a slot outside the link's width %0d", s, trained_width(k)));
-          continue;
-        end
-        if (measuring)
-          window_rx[s]++;
-        found = -1;
-        for (int i = 0; i < rx_queue[s].size() && i < 24 && found < 0; i++)
-          if (rx_queue[s][i].stamp + RX_LATENCY == stamp)
-            found = i;
-        if (found >= 0 && rx_queue[s][found].word == ll_rx_data[32*s +: 32]
-            && rx_queue[s][found].sync == ll_rx_sync[2*s +: 2]) begin
-          for (int i = 0; i < found; i++) begin
-            entry = rx_queue[s].pop_front();
-            if (rx_synced[s] || entry.pattern)
-              fail($sformatf("slot %0d: word %08h/%02b present at pipe_rx at cycle %0d never reached ll_rx", s,
-                             entry.word, entry.sync, entry.stamp));
-          end
-          void'(rx_queue[s].pop_front());
-          if (rx_latency_max < RX_LATENCY)
-            rx_latency_max = RX_LATENCY;
-          rx_synced[s] = 1'b1;
-          continue;
-        end
-        found = -1;
-        for (int i = 0; i < rx_queue[s].size() && i < 24 && found < 0; i++)
-          if (rx_queue[s][i].word == ll_rx_data[32*s +: 32] && rx_queue[s][i].sync == ll_rx_sync[2*s +: 2]
-              && rx_queue[s][i].stamp < stamp)
-            found = i;
-        if (found < 0) begin
-          fail($sformatf("slot %0d: ll_rx carried %08h/%02b that the partner did not send", s, ll_rx_data[32*s +: 32],
-                         ll_rx_sync[2*s +: 2]));
-          continue;
-        end
-        if (int'(stamp - rx_queue[s][found].stamp) > rx_latency_max)
-          rx_latency_max = int'(stamp - rx_queue[s][found].stamp);
-        fail($sformatf("slot %0d: word %08h/%02b reached ll_rx %0d cycles after pipe_rx, expected %0d", s,
-                       rx_queue[s][found].word, rx_queue[s][found].sync, stamp - rx_queue[s][found].stamp, RX_LATENCY));
-        for (int i = 0; i <= found; i++)
-          void'(rx_queue[s].pop_front());
-        rx_synced[s] = 1'b1;
+      word = ll_rx_data[32*s +: 32];
+      sync = ll_rx_sync[2*s +: 2];
+      if (k >= links_used()) begin
+        if (ll_rx_valid[s])
+          fail($sformatf("slot %0d: ll_rx_valid high on a slot that bifurcation %0d does not use", s, bif_force));
+        continue;
       end
-      if (k < links_used() && ll_link_up[k]) begin
-        if (rx_synced[s] && rx_queue[s].size() > 0 && rx_queue[s][0].stamp + RX_LATENCY + 2 < stamp) begin
-          entry = rx_queue[s].pop_front();
-          fail($sformatf("slot %0d: word %08h/%02b present at pipe_rx at cycle %0d never reached ll_rx", s,
-                         entry.word, entry.sync, entry.stamp));
+      position = s - k * force_width();
+      lane = link_lane(bif_force, steer_map, k, position, sts_reversed[k]);
+      expected = ll_link_up[k] && position < trained_width(k) && rx_seen_valid[lane][index];
+      if (ll_rx_valid[s] && (!ll_link_up[k] || link_state(k) != S_L0)) begin
+        fail($sformatf("slot %0d: ll_rx_valid high outside L0", s));
+        continue;
+      end
+      if (ll_rx_valid[s] && measuring)
+        window_rx[s]++;
+      if (ll_rx_valid[s] && position >= trained_width(k)) begin
+        fail($sformatf("slot %0d: ll_rx_valid high on a slot outside the link's width %0d", s, trained_width(k)));
+      end else if (ll_rx_valid[s] && !expected) begin
+        latency = other_latency(lane, stamp, word, sync);
+        if (latency < 0)
+          fail($sformatf("slot %0d: ll_rx carried %08h/%02b that lane %0d did not receive", s, word, sync, lane));
+        else
+          fail($sformatf("slot %0d: word %08h/%02b reached ll_rx %0d cycles after pipe_rx, expected %0d", s, word,
+                         sync, latency, RX_LATENCY));
+        if (latency > rx_latency_max)
+          rx_latency_max = latency;
+      end else if (!ll_rx_valid[s] && expected) begin
+        fail($sformatf("slot %0d: word %08h/%02b at pipe_rx lane %0d in cycle %0d missing on ll_rx with ll_link_up high",
+                       s, rx_seen_word[lane][index], rx_seen_sync[lane][index], lane, stamp - RX_LATENCY));
+      end else if (ll_rx_valid[s]) begin
+        if (word != rx_seen_word[lane][index] || sync != rx_seen_sync[lane][index]) begin
+          latency = other_latency(lane, stamp, word, sync);
+          if (latency < 0)
+            fail($sformatf("slot %0d: ll_rx carried %08h/%02b, lane %0d received %08h/%02b %0d cycles before", s,
+                           word, sync, lane, rx_seen_word[lane][index], rx_seen_sync[lane][index], RX_LATENCY));
+          else
+            fail($sformatf("slot %0d: word %08h/%02b reached ll_rx %0d cycles after pipe_rx, expected %0d", s,
+                           word, sync, latency, RX_LATENCY));
+          if (latency > rx_latency_max)
+            rx_latency_max = latency;
+        end else if (rx_latency_max < RX_LATENCY) begin
+          rx_latency_max = RX_LATENCY;
         end
-        if (!rx_synced[s] && up_age[k] > 24 && rx_queue[s].size() > 0
-            && rx_queue[s][0].stamp + RX_LATENCY + 16 < stamp)
-          fail($sformatf("slot %0d: link in L0 for %0d cycles and nothing reached ll_rx", s, up_age[k]));
-      end else begin
-        while (rx_queue[s].size() > 0 && rx_queue[s][0].stamp + 16 < stamp)
-          void'(rx_queue[s].pop_front());
       end
     end
   endtask
 
   // status, state and pipe checks
+
+  function automatic int target_width(input int k);
+    int value;
+    int width;
+    value = int'(cfg_target_width[4*k +: 4]);
+    width = value >= 8 ? 8 : value >= 4 ? 4 : value >= 2 ? 2 : 1;
+    return width < force_width() ? width : force_width();
+  endfunction
+
+  task automatic check_holds(input longint stamp, input int k, input int state);
+    logic quiet_hold;
+    logic overdue;
+    hot_high_age[k] = cfg_hot_reset[k] ? hot_high_age[k] + 1 : 0;
+    hot_low_age[k] = cfg_hot_reset[k] ? 0 : hot_low_age[k] + 1;
+    disable_high_age[k] = cfg_disable[k] ? disable_high_age[k] + 1 : 0;
+
+    // hot reset lasts two ticks and while cfg_hot_reset is high
+    if (state == S_HOT_RESET && previous_state[k] != S_HOT_RESET) begin
+      hot_ticks[k] = stamp - last_tick <= 3 ? 1 : 0;
+      hot_ticks_after[k] = 0;
+      hot_second_tick[k] = -1;
+    end else if (state == S_HOT_RESET && timeout_tick) begin
+      hot_ticks[k]++;
+      hot_ticks_after[k]++;
+      if (hot_ticks_after[k] == 2)
+        hot_second_tick[k] = stamp;
+    end
+    if (previous_state[k] == S_HOT_RESET && state != S_HOT_RESET) begin
+      if (hot_ticks[k] < 2)
+        fail($sformatf("link %0d: left Hot Reset after %0d timeout ticks, expected at least 2", k, hot_ticks[k]));
+      if (hot_high_age[k] >= 6)
+        fail($sformatf("link %0d: left Hot Reset with cfg_hot_reset high", k));
+    end
+    overdue = state == S_HOT_RESET && hot_second_tick[k] >= 0 && stamp - hot_second_tick[k] > 16
+              && hot_low_age[k] > 16;
+    if (overdue && !hot_overdue[k])
+      fail($sformatf("link %0d: still in Hot Reset 16 cycles after its second tick and cfg_hot_reset low", k));
+    hot_overdue[k] = overdue;
+
+    // detect.quiet holds, and the 12-tick timeout counted from the end of a hold
+    if (previous_state[k] == S_DETECT_QUIET && state != S_DETECT_QUIET) begin
+      if (hot_high_age[k] >= 6)
+        fail($sformatf("link %0d: left Detect.Quiet with cfg_hot_reset high", k));
+      if (disable_high_age[k] >= 6)
+        fail($sformatf("link %0d: left Detect.Quiet with cfg_disable high", k));
+      if (pending_age >= 6)
+        fail($sformatf("link %0d: left Detect.Quiet with a bifurcation or steering value pending", k));
+      if (unconfigured_age >= 6)
+        fail($sformatf("link %0d: left Detect.Quiet with cfg_valid low", k));
+    end
+    quiet_hold = !cfg_valid || k >= links_used() || cfg_disable[k] || cfg_hot_reset[k] || sts_cfg_pending;
+    quiet_free_age[k] = state == S_DETECT_QUIET && !quiet_hold ? quiet_free_age[k] + 1 : 0;
+    if (quiet_free_age[k] == 12 * tick_period + 16)
+      fail($sformatf("link %0d: Detect.Quiet lasted more than 12 ticks after its hold ended", k));
+  endtask
+
+  // link up from evt_link_up to evt_link_down
+  task automatic check_events(input int k, input int state);
+    if (state != previous_state[k]) begin
+      if (state == S_L0 && !link_is_up[k]) begin
+        events_due_up[k]++;
+        link_is_up[k] = 1'b1;
+      end
+      if (state inside {S_DETECT_QUIET, S_HOT_RESET, S_DISABLED} && link_is_up[k]) begin
+        events_due_down[k]++;
+        link_is_up[k] = 1'b0;
+      end
+    end
+    if (evt_link_up[k])
+      events_up[k]++;
+    if (evt_link_down[k])
+      events_down[k]++;
+    if (events_up[k] != events_due_up[k] || events_down[k] != events_due_down[k])
+      event_skew_age[k]++;
+    else
+      event_skew_age[k] = 0;
+    if (event_skew_age[k] == 3)
+      fail($sformatf("link %0d: %0d/%0d evt_link_up/down due but %0d/%0d pulses", k, events_due_up[k],
+                     events_due_down[k], events_up[k], events_down[k]));
+  endtask
+
+  // recovery.rcvrcfg reruns configuration only for a target width new since the last linkwidth.accept
+  task automatic check_reconfiguration(input int k, input int state);
+    logic due;
+    if (state == S_LW_ACCEPT)
+      configured_target[k] = target_width(k);
+    if (previous_state[k] != S_RCVRCFG || !(state inside {S_LW_START, S_RECOVERY_IDLE}))
+      return;
+    due = target_width(k) != configured_target[k];
+    if (state == S_LW_START && !due)
+      fail($sformatf("link %0d: Configuration rerun from Recovery with target width %0d, as at its last Accept", k,
+                     target_width(k)));
+    if (state == S_RECOVERY_IDLE && due)
+      fail($sformatf("link %0d: Recovery.Idle with target width %0d, %0d at its last Accept, expected Configuration",
+                     k, target_width(k), configured_target[k]));
+  endtask
 
   task automatic check_status(input longint stamp);
     int state;
@@ -720,6 +842,11 @@ module brezice_tile_tb;
     int lane;
     logic in_width;
     w = force_width();
+    unconfigured_age = cfg_valid ? 0 : unconfigured_age + 1;
+    pending_age = sts_cfg_pending ? pending_age + 1 : 0;
+    if (timeout_tick)
+      last_tick = stamp;
+    map_age = sts_bifurcation == bifurcation_seen ? map_age + 1 : 0;
     for (int k = 0; k < 4; k++) begin
       state = link_state(k);
       state_age[k] = state == previous_state[k] ? state_age[k] + 1 : 0;
@@ -734,6 +861,8 @@ module brezice_tile_tb;
                        sts_link_rate[3*k +: 3]));
       if (ll_tx_ready[k] && (!ll_link_up[k] || state != S_L0))
         fail($sformatf("link %0d: ll_tx_ready high in state %0d", k, state));
+      if (ll_tx_os_req[k] && !ll_link_up[k])
+        fail($sformatf("link %0d: ll_tx_os_req high with ll_link_up low", k));
       if (!cfg_ready_seen && state != S_DETECT_QUIET)
         fail($sformatf("link %0d: left Detect.Quiet (state %0d) while cfg_valid has been low since reset", k,
                        state));
@@ -752,30 +881,11 @@ module brezice_tile_tb;
       if (state == S_LANENUM_WAIT && state_age[k] == 2 && expect_valid[k] && trained_width(k) != expect_width[k])
         fail($sformatf("link %0d: Config.Linkwidth.Accept chose width %0d, expected %0d", k, trained_width(k),
                        expect_width[k]));
-      if (state == S_HOT_RESET && state_age[k] == 2 * tick_period + 16)
-        fail($sformatf("link %0d: Hot Reset lasted more than 2 ticks", k));
-      if (state == S_DETECT_QUIET && k < links_used() && cfg_valid && !cfg_disable[k]
-          && state_age[k] == 12 * tick_period + 16)
-        fail($sformatf("link %0d: Detect.Quiet lasted more than 12 ticks", k));
       if (hold_l0[k] && state != S_L0)
         fail($sformatf("link %0d: left L0 (state %0d) while it had to stay up", k, state));
-
-      if (previous_state[k] == S_CFG_IDLE && state == S_L0)
-        transitions_up[k]++;
-      if (previous_state[k] >= S_L0 && previous_state[k] <= S_RECOVERY_IDLE
-          && state inside {S_DETECT_QUIET, S_HOT_RESET, S_DISABLED})
-        transitions_down[k]++;
-      if (evt_link_up[k])
-        events_up[k]++;
-      if (evt_link_down[k])
-        events_down[k]++;
-      if (events_up[k] != transitions_up[k] || events_down[k] != transitions_down[k])
-        event_skew_age[k]++;
-      else
-        event_skew_age[k] = 0;
-      if (event_skew_age[k] == 3)
-        fail($sformatf("link %0d: %0d/%0d L0 entries and exits but %0d/%0d evt_link_up/down pulses", k,
-                       transitions_up[k], transitions_down[k], events_up[k], events_down[k]));
+      check_holds(stamp, k, state);
+      check_events(k, state);
+      check_reconfiguration(k, state);
 
       if (state == S_L0 && expect_valid[k] && state_age[k] > 2) begin
         if (trained_width(k) != expect_width[k] || sts_reversed[k] != expect_reversed[k])
@@ -798,7 +908,8 @@ module brezice_tile_tb;
           if (pipe_tx_elecidle[lane] == in_width)
             fail($sformatf("link %0d: lane %0d pipe_tx_elecidle %0b in state %0d", k, lane, pipe_tx_elecidle[lane],
                            state));
-          if (state == S_DETECT_QUIET && pipe_rate[3*lane +: 3] != GEN1)
+          if (state == S_DETECT_QUIET && state_age[k] > QUIET_RATE_CYCLES && map_age > QUIET_RATE_CYCLES
+              && pipe_rate[3*lane +: 3] != GEN1)
             fail($sformatf("link %0d: lane %0d at rate %0d in Detect.Quiet", k, lane, pipe_rate[3*lane +: 3]));
           if (in_width && pipe_rate[3*lane +: 3] != sts_link_rate[3*k +: 3])
             fail($sformatf("link %0d: lane %0d pipe_rate %0d, link rate %0d", k, lane, pipe_rate[3*lane +: 3],
@@ -854,6 +965,19 @@ module brezice_tile_tb;
       if (bif_mismatch_age == 6)
         fail($sformatf("sts_bifurcation %0d, expected %0d in force", sts_bifurcation, bif_force));
     end
+  endtask
+
+  // a new rate reaches pipe_rate only after six cycles of pipe_tx_elecidle
+  task automatic check_rate_changes(input logic check);
+    logic [2:0] rate;
+    for (int p = 0; p < 8; p++) begin
+      rate = pipe_rate[3*p +: 3];
+      if (check && rate != rate_seen[3*p +: 3] && tx_idle_age[p] < 6)
+        fail($sformatf("lane %0d: pipe_rate %0d to %0d after %0d cycles of pipe_tx_elecidle, expected at least 6", p,
+                       rate_seen[3*p +: 3], rate, tx_idle_age[p]));
+      tx_idle_age[p] = pipe_tx_elecidle[p] ? tx_idle_age[p] + 1 : 0;
+    end
+    rate_seen = pipe_rate;
   endtask
 
   // tile transmit pacing in L0
@@ -988,35 +1112,53 @@ module brezice_tile_tb;
     longint stamp;
     stamp = cycle;
     if (reset_done && prst_q) begin
+      was_running = 1'b1;
       check_status(stamp);
+      check_rate_changes(1'b1);
       check_pacing();
       for (int k = 0; k < 4; k++)
         if (link_up_q[k] && !ll_link_up[k])
           clear_link_queues(k);
       ll_accept(stamp);
       ll_handshake(stamp);
-      check_partner_reports(stamp);
+      check_partner_reports(stamp, 1'b0);
       check_tile_sets(stamp);
       check_bifurcation_change();
-      record_partner_words(stamp);
+      record_pipe_rx(stamp);
       check_ll_rx(stamp);
       count_window();
     end else if (reset_done) begin
+      check_rate_changes(1'b0);
+      if (reset_age <= 8)
+        check_partner_reports(stamp, 1'b1);
+      record_pipe_rx(stamp);
+      if (reset_age <= 2 && was_running)
+        check_ll_rx(stamp);
+      if (reset_age == 2 && ll_tx_ready != 0)
+        fail($sformatf("ll_tx_ready %04b in cycle t+2 of reset", ll_tx_ready));
       for (int k = 0; k < 4; k++) begin
-        if (ll_tx_ready[k] || ll_link_up[k])
-          fail($sformatf("link %0d: ll_tx_ready %0b ll_link_up %0b during reset", k, ll_tx_ready[k], ll_link_up[k]));
         previous_state[k] = link_state(k);
         state_age[k] = 0;
+        link_is_up[k] = 1'b0;
       end
-      if (ll_rx_valid != 0)
-        fail("ll_rx_valid high during reset");
+    end
+    if (reset_done && reset_age >= 3 && release_age <= 1)
+      check_reset_outputs();
+
+    // words accepted in the cycle before prst_n is sampled low, or later, are lost with the reset
+    if (!prst_n && prst_q) begin
+      for (int s = 0; s < 8; s++)
+        while (tx_queue[s].size() > 0 && tx_queue[s][$].stamp >= stamp - 1)
+          void'(tx_queue[s].pop_back());
     end
     if (!prst_n) begin
-      for (int s = 0; s < 8; s++)
-        tx_queue[s].delete();
       for (int k = 0; k < 4; k++)
         clear_link_queues(k);
       reset_done <= 1'b1;
+      reset_age <= prst_q ? 1 : reset_age + 1;
+      release_age <= 0;
+    end else if (release_age < 2) begin
+      release_age <= release_age + 1;
     end
     prst_q <= prst_n;
     link_up_q <= ll_link_up;
@@ -1027,6 +1169,39 @@ module brezice_tile_tb;
     ll_offer();
     cycle <= cycle + 1;
   end
+
+  // outputs from the third cycle of reset until the units run again
+  task automatic check_reset_outputs();
+    string when;
+    when = $sformatf("in cycle t+%0d of reset", reset_age);
+    if (release_age > 0)
+      when = $sformatf("in cycle u+%0d of reset", release_age);
+    if (ll_tx_ready != 0)
+      fail($sformatf("ll_tx_ready %04b %s", ll_tx_ready, when));
+    if (ll_tx_os_req != 0)
+      fail($sformatf("ll_tx_os_req %04b %s", ll_tx_os_req, when));
+    if (ll_link_up != 0)
+      fail($sformatf("ll_link_up %04b %s", ll_link_up, when));
+    if (ll_rx_valid != 0)
+      fail($sformatf("ll_rx_valid %08b %s", ll_rx_valid, when));
+    if (ll_link_rate != 0)
+      fail($sformatf("ll_link_rate %03h %s", ll_link_rate, when));
+    if (pipe_tx_valid != 0)
+      fail($sformatf("pipe_tx_valid %08b %s", pipe_tx_valid, when));
+    if (pipe_tx_elecidle != 8'hFF)
+      fail($sformatf("pipe_tx_elecidle %08b %s", pipe_tx_elecidle, when));
+    if (pipe_rate != 0)
+      fail($sformatf("pipe_rate %06h %s", pipe_rate, when));
+    if (pipe_eq_req != 0)
+      fail($sformatf("pipe_eq_req %08b %s", pipe_eq_req, when));
+    if (evt_link_up != 0 || evt_link_down != 0)
+      fail($sformatf("evt_link_up %04b evt_link_down %04b %s", evt_link_up, evt_link_down, when));
+    if (sts_ltssm_state != 0 || sts_link_rate != 0 || sts_link_width != 0)
+      fail($sformatf("sts_ltssm_state %05h sts_link_rate %03h sts_link_width %04h %s", sts_ltssm_state,
+                     sts_link_rate, sts_link_width, when));
+    if (sts_bifurcation != 0 || sts_cfg_pending)
+      fail($sformatf("sts_bifurcation %0d sts_cfg_pending %0b %s", sts_bifurcation, sts_cfg_pending, when));
+  endtask
 
   logic [3:0] partner_seen [4];
 
@@ -1296,9 +1471,9 @@ module brezice_tile_tb;
     hold_l0[0] = 1'b1;
     @(posedge pclk);
     cfg_hot_reset[1] <= 1'b1;
-    // software clears the bit some time after the Hot Reset began; the state itself lasts two ticks
+    // the bit stays high for twice the two ticks that Hot Reset lasts on its own
     wait_state(1, S_HOT_RESET, 20000);
-    wait_cycles(3 * tick_period);
+    wait_cycles(4 * tick_period);
     cfg_hot_reset[1] <= 1'b0;
     wait_l0(1, 60000);
     if (events_down[1] != 1 || events_up[1] != 2)
@@ -1310,6 +1485,7 @@ module brezice_tile_tb;
 
   task automatic run_x2();
     logic [23:0] steer;
+    // slots 4 and 5 take lanes 6 and 7, out of reach below six steering sources
     steer = {3'd5, 3'd4, 3'd7, 3'd6, 3'd1, 3'd0, 3'd3, 3'd2};
     cfg_bifurcation = 2'd2;
     cfg_steer = steer;
@@ -1561,8 +1737,13 @@ module brezice_tile_tb;
     wait_l0(1, 60000);
     if (link_state(0) != S_DISABLED)
       fail($sformatf("link 0 left Disabled (state %0d) with cfg_disable high", link_state(0)));
+    // cfg_hot_reset alone then holds link 0 in Detect.Quiet past its timeout, with the partner training
     @(posedge pclk);
+    cfg_hot_reset[0] <= 1'b1;
     cfg_disable[0] <= 1'b0;
+    wait_state(0, S_DETECT_QUIET, 200);
+    wait_cycles(14 * tick_period);
+    cfg_hot_reset[0] <= 1'b0;
     expect_link(0);
     wait_l0(0, 60000);
     traffic(3000);
@@ -1585,7 +1766,7 @@ module brezice_tile_tb;
     duplicate = {3'd6, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd0, 3'd1};
     cfg_steer <= duplicate;
     cfg_target_rate[2:0] <= GEN4;
-    wait_cycles(20);
+    wait_cycles(40);
     prst_n <= 1'b1;
     @(posedge pclk);
     if (ll_tx_valid == 0)
@@ -1626,8 +1807,18 @@ module brezice_tile_tb;
       frame_started[k] = 1'b0;
       rate_reached[k] = 1'b0;
       eios_seen[k] = '0;
-      transitions_up[k] = 0;
-      transitions_down[k] = 0;
+      link_is_up[k] = 1'b0;
+      events_due_up[k] = 0;
+      events_due_down[k] = 0;
+      hot_ticks[k] = 0;
+      hot_ticks_after[k] = 0;
+      hot_second_tick[k] = -1;
+      hot_overdue[k] = 1'b0;
+      hot_high_age[k] = 0;
+      hot_low_age[k] = 0;
+      disable_high_age[k] = 0;
+      quiet_free_age[k] = 0;
+      configured_target[k] = 0;
       events_up[k] = 0;
       events_down[k] = 0;
       event_skew_age[k] = 0;
@@ -1636,7 +1827,9 @@ module brezice_tile_tb;
       partner_seen[k] = '0;
     end
     for (int s = 0; s < 8; s++) begin
-      rx_synced[s] = 1'b0;
+      tx_idle_age[s] = 0;
+      for (int i = 0; i < 8; i++)
+        rx_seen_valid[s][i] = 1'b0;
       accepted[s] = 0;
       window_tx[s] = 0;
       window_rx[s] = 0;
