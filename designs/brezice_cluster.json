@@ -21,10 +21,10 @@
   "clocks": [
     {"port": "pclk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "tclk0", "period_ns": null, "target_ns": 10.0},
-    {"port": "tclk1", "period_ns": null, "target_ns": 10.0},
-    {"port": "tclk2", "period_ns": null, "target_ns": 10.0},
-    {"port": "tclk3", "period_ns": null, "target_ns": 10.0}
+    {"port": "tclk0", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk1", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk2", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk3", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "prst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
@@ -33,7 +33,7 @@
     "files": ["model/brezice_model_pkg.sv", "model/pipe_phy.sv", "model/link_partner.sv", "tb/ahb_master.sv", "tb/brezice_cluster_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=registers", "+test=irq", "+test=bifurcation", "+test=reset_hclk", "+test=reset_pclk"]
+    "plusargs": ["+test=workload", "+test=registers", "+test=irq", "+test=bifurcation", "+test=reset_hclk", "+test=reset_pclk", "+test=training"]
   },
   "spec": "doc/plan.rst",
   "model": ["model/*.sv"],

@@ -40,9 +40,11 @@ module brezice_cluster_tb;
   int link_total = LINKS;
   int lane_total = LANES;
 
-  // clocks
+  // clocks, which stop low while their enable is off
   logic pclk;
   logic hclk;
+  bit   pclk_on = 1'b1;
+  bit   hclk_on = 1'b1;
   real  pclk_half;
   longint cycle;
   longint bus_cycle;
@@ -54,14 +56,23 @@ module brezice_cluster_tb;
       $display("pclk period %0.3f ns", period);
     pclk_half = period / 2.0;
     pclk = 1'b0;
-    forever #(pclk_half) pclk = !pclk;
+    forever #(pclk_half) pclk = pclk_on && !pclk;
   end
 
   // hclk starts off the pclk grid, so the two never share an edge
   initial begin
     hclk = 1'b0;
     #0.37;
-    forever #1.0 hclk = !hclk;
+    forever #1.0 hclk = hclk_on && !hclk;
+  end
+
+  // test clocks and test mode
+  logic [3:0] tclk;
+  logic       test_mode;
+
+  initial begin
+    tclk = 4'h0;
+    test_mode = 1'b0;
   end
 
   initial begin
@@ -92,6 +103,7 @@ module brezice_cluster_tb;
   logic [191:0]  pipe_rate;
   logic [63:0]   pipe_eq_req;
   wire  [63:0]   pipe_eq_ack;
+  wire  [63:0]   phy_eq_ack;
   logic [2047:0] ll_rx_data;
   logic [127:0]  ll_rx_sync;
   logic [63:0]   ll_rx_valid;
@@ -120,11 +132,11 @@ module brezice_cluster_tb;
     .prst_n           (prst_n),
     .hresetn          (hresetn),
     .irq              (irq),
-    .tclk0            (1'b0),
-    .tclk1            (1'b0),
-    .tclk2            (1'b0),
-    .tclk3            (1'b0),
-    .test_mode        (1'b0),
+    .tclk0            (tclk[0]),
+    .tclk1            (tclk[1]),
+    .tclk2            (tclk[2]),
+    .tclk3            (tclk[3]),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .scan_in          (16'h0000),
     .scan_out         (scan_out),
@@ -466,6 +478,7 @@ module brezice_cluster_tb;
   int          link_width [LINKS];
   int          link_target_width [LINKS];
   int          link_target_rate [LINKS];
+  int          link_partner_rate [LINKS];
   bit          link_reversed [LINKS];
   int          lane_slot [LANES];
   int          lane_number [LANES];
@@ -518,9 +531,19 @@ module brezice_cluster_tb;
       link_width[l] = 0;
       link_target_width[l] = 8;
       link_target_rate[l] = 4;
+      link_partner_rate[l] = -1;
       link_reversed[l] = 1'b0;
     end
     build_map();
+  endfunction
+
+  // the partner supports up to its own rate, else up to the target
+  function automatic int partner_max_rate(input int l);
+    return link_partner_rate[l] >= 0 ? link_partner_rate[l] : link_target_rate[l];
+  endfunction
+
+  function automatic int expected_rate(input int l);
+    return partner_max_rate(l) < link_target_rate[l] ? partner_max_rate(l) : link_target_rate[l];
   endfunction
 
   // link partners and their phy, one phy per tile and a partner per link
@@ -540,6 +563,7 @@ module brezice_cluster_tb;
   logic [7:0]  partner_recv_ts_bad [LINKS];
   logic [7:0]  partner_recv_os_bad [LINKS];
   logic [63:0] partner_recv_ts_link [LINKS];
+  logic [63:0] partner_recv_ts_ctrl [LINKS];
   logic [3:0]  partner_state [LINKS];
 
   localparam logic [3:0] PARTNER_L0 = 4'd7;
@@ -588,7 +612,7 @@ module brezice_cluster_tb;
       .pipe_rx_valid       (pipe_rx_valid[8 * t +: 8]),
       .pipe_rx_elecidle    (pipe_rx_elecidle[8 * t +: 8]),
       .pipe_rx_detected    (pipe_rx_detected[8 * t +: 8]),
-      .pipe_eq_ack         (pipe_eq_ack[8 * t +: 8]),
+      .pipe_eq_ack         (phy_eq_ack[8 * t +: 8]),
       .partner_tx_data     (far_tx_data),
       .partner_tx_sync     (far_tx_sync),
       .partner_tx_valid    (far_tx_valid),
@@ -636,7 +660,7 @@ module brezice_cluster_tb;
         .recv_ts_link (partner_recv_ts_link[4 * t + k]),
         .recv_ts_lane (),
         .recv_ts_rate (),
-        .recv_ts_ctrl (),
+        .recv_ts_ctrl (partner_recv_ts_ctrl[4 * t + k]),
         .state        (partner_state[4 * t + k]),
         .rate         ()
       );
@@ -679,6 +703,60 @@ module brezice_cluster_tb;
           fail($sformatf("link %0d: partner lane %0d received a malformed ordered set in L0", l, q));
       end
     end
+  end
+
+  // partners that have received a TS1 with the Hot Reset bit
+  bit partner_hot_reset [LINKS];
+
+  initial
+    for (int l = 0; l < LINKS; l++)
+      partner_hot_reset[l] = 1'b0;
+
+  always @(posedge pclk) begin
+    for (int l = 0; l < link_total; l++)
+      for (int q = 0; q < int'(partner_lanes[l]); q++)
+        if (partner_rst_n[l] && partner_recv_ts[l][q] && partner_recv_ts_ctrl[l][8 * q])
+          partner_hot_reset[l] = 1'b1;
+  end
+
+  // equalization acknowledges pass as the phy gives them, or as one-cycle
+  // pulses at their rising edge
+  bit          eq_pulse = 1'b0;
+  logic [63:0] phy_eq_ack_last;
+
+  initial phy_eq_ack_last = '0;
+
+  always @(posedge pclk)
+    phy_eq_ack_last <= phy_eq_ack;
+
+  assign pipe_eq_ack = eq_pulse ? phy_eq_ack & ~phy_eq_ack_last : phy_eq_ack;
+
+  // a lane's request is raised only at Gen3+ and falls only after the lane
+  // has had its own acknowledge
+  logic [63:0] eq_req_last;
+  logic [63:0] eq_acked;
+  int          eq_done [LANES];
+
+  initial begin
+    eq_req_last = '0;
+    eq_acked = '0;
+    for (int p = 0; p < LANES; p++)
+      eq_done[p] = 0;
+  end
+
+  always @(posedge pclk) begin
+    for (int p = 0; p < lane_total; p++) begin
+      if (prst_n && pipe_eq_req[p] && pipe_rate[3 * p +: 3] < 3'd2)
+        fail($sformatf("lane %0d: pipe_eq_req high at rate %0d", p, pipe_rate[3 * p +: 3]));
+      if (prst_n && eq_req_last[p] && !pipe_eq_req[p]) begin
+        if (!eq_acked[p])
+          fail($sformatf("lane %0d: pipe_eq_req fell before the lane's pipe_eq_ack", p));
+        else
+          eq_done[p]++;
+      end
+    end
+    eq_acked <= pipe_eq_req & (eq_acked | pipe_eq_ack);
+    eq_req_last <= pipe_eq_req;
   end
 
   // descramblers, one set for pipe_tx (side 0) and one for pipe_rx (side 1)
@@ -803,11 +881,15 @@ module brezice_cluster_tb;
   endfunction
 
   // the acknowledge goes out in a data slot, at Gen3+ only in the third
-  // slot of a block
+  // slot of a block; stray ones, which the tile must ignore, go out in
+  // cycles with neither a request nor a data slot
+  bit stray_ack = 1'b0;
+
   always_comb begin
     for (int l = 0; l < link_total; l++)
       ll_tx_os_ack[l] = ll_tx_os_req[l] && !ack_done[l] && ll_tx_ready[l]
-                        && (!link_gen3(l) || block_slot[l] == 2);
+                        && (!link_gen3(l) || block_slot[l] == 2)
+                        || stray_ack && !ll_tx_os_req[l] && !ll_tx_ready[l];
   end
 
   // words handed over at ll_tx, per slot, for the pipe_tx check
@@ -850,7 +932,7 @@ module brezice_cluster_tb;
         ack_done[l] <= 1'b0;
       else if (ll_tx_os_ack[l])
         ack_done[l] <= 1'b1;
-      if (ll_tx_os_ack[l])
+      if (ll_tx_os_ack[l] && ll_tx_os_req[l])
         ack_cycle[l] <= cycle;
       if (prst_n && cycle == ack_cycle[l] + 1 && !ll_tx_os_req[l] && ll_link_up[l])
         fail($sformatf("link %0d: ll_tx_os_req fell one cycle after the acknowledge", l));
@@ -1007,10 +1089,9 @@ module brezice_cluster_tb;
   end
 
   // receive: a valid pipe_rx word of cycle t shows on its slot in cycle t+5
-  // when ll_link_up of its link was high in cycle t+3, and never otherwise
+  // when ll_link_up of its link is high in cycle t+5, and never otherwise
   logic [33:0] rx_history_word [LANES][8];
   bit          rx_history_valid [LANES][8];
-  bit          up_history [LINKS][8];
 
   // recent words for the latency figure, found by content
   logic [33:0] rx_ring_word [LANES][RING];
@@ -1028,9 +1109,6 @@ module brezice_cluster_tb;
       for (int i = 0; i < 8; i++)
         rx_history_valid[p][i] = 1'b0;
     end
-    for (int l = 0; l < link_total; l++)
-      for (int i = 0; i < 8; i++)
-        up_history[l][i] = 1'b0;
   end
 
   always @(posedge pclk) begin
@@ -1044,10 +1122,8 @@ module brezice_cluster_tb;
     int past;
     int now;
     int before5;
-    int before2;
     now = int'(cycle % 8);
     before5 = int'((cycle + 3) % 8);
-    before2 = int'((cycle + 6) % 8);
     for (int q = 0; q < lane_total; q++) begin
       rx_history_valid[q][now] = 1'b0;
       if (!pipe_rx_valid[q])
@@ -1061,8 +1137,6 @@ module brezice_cluster_tb;
       rx_ring_data[q][k] = is_data;
       rx_written[q]++;
     end
-    for (int m = 0; m < link_total; m++)
-      up_history[m][now] = ll_link_up[m];
     for (int s = 0; s < lane_total && prst_n && cycle >= 8; s++) begin
       p = slot_lane[s];
       l = slot_link[s];
@@ -1072,11 +1146,10 @@ module brezice_cluster_tb;
         continue;
       end
       word = {ll_rx_sync[2 * s +: 2], ll_rx_data[32 * s +: 32]};
-      expected = rx_history_valid[p][before5] && up_history[l][before2];
+      expected = rx_history_valid[p][before5] && ll_link_up[l];
       if (ll_rx_valid[s] != expected)
-        fail($sformatf("slot %0d: ll_rx_valid %0b, expected %0b (pipe_rx valid %0b five cycles ago, link %0d up %0b three cycles later)",
-                       s, ll_rx_valid[s], expected, rx_history_valid[p][before5], l,
-                       up_history[l][before2]));
+        fail($sformatf("slot %0d: ll_rx_valid %0b, expected %0b (pipe_rx valid %0b five cycles ago, link %0d up %0b)",
+                       s, ll_rx_valid[s], expected, rx_history_valid[p][before5], l, ll_link_up[l]));
       else if (expected && word !== rx_history_word[p][before5])
         fail($sformatf("slot %0d: ll_rx word %09h, expected %09h from lane %0d", s, word,
                        rx_history_word[p][before5], p));
@@ -1151,6 +1224,10 @@ module brezice_cluster_tb;
     if (quiet_check && (pipe_tx_elecidle != '1 || ll_tx_ready != '0 || ll_rx_valid != '0 || ll_link_up != '0))
       fail($sformatf("pclk side in reset: pipe_tx_elecidle %016h ll_tx_ready %08h ll_rx_valid %016h ll_link_up %08h",
                      pipe_tx_elecidle, ll_tx_ready, ll_rx_valid, ll_link_up));
+    if (quiet_check && (pipe_tx_valid != '0 || pipe_eq_req != '0 || pipe_rate != '0 || ll_tx_os_req != '0
+                        || ll_link_rate != '0))
+      fail($sformatf("pclk side in reset: pipe_tx_valid %016h pipe_eq_req %016h pipe_rate %048h ll_tx_os_req %08h ll_link_rate %024h",
+                     pipe_tx_valid, pipe_eq_req, pipe_rate, ll_tx_os_req, ll_link_rate));
   end
 
   always @(posedge hclk) begin
@@ -1181,7 +1258,7 @@ module brezice_cluster_tb;
     for (int l = 0; l < link_total; l++)
       if (links[l] && link_width[l] != 0)
         wire_partner(l / 4, l % 4, bifurcation_width(tile_bifurcation[l / 4]), link_width[l], link_reversed[l],
-                     link_target_rate[l]);
+                     partner_max_rate(l));
     @(posedge pclk);
     #0.2;
     for (int l = 0; l < link_total; l++)
@@ -1206,14 +1283,14 @@ module brezice_cluster_tb;
       @(posedge pclk);
       done = 1'b1;
       for (int l = 0; l < link_total; l++)
-        if (links[l] && (!ll_link_up[l] || int'(ll_link_rate[3 * l +: 3]) != link_target_rate[l]))
+        if (links[l] && (!ll_link_up[l] || int'(ll_link_rate[3 * l +: 3]) != expected_rate(l)))
           done = 1'b0;
     end
     if (!done) begin
       for (int l = 0; l < link_total; l++)
-        if (links[l] && (!ll_link_up[l] || int'(ll_link_rate[3 * l +: 3]) != link_target_rate[l]))
+        if (links[l] && (!ll_link_up[l] || int'(ll_link_rate[3 * l +: 3]) != expected_rate(l)))
           fail($sformatf("%s: link %0d not in L0 at rate %0d after %0d cycles (link up %0b, rate %0d, partner state %0d)",
-                         what, l, link_target_rate[l], limit, ll_link_up[l], ll_link_rate[3 * l +: 3],
+                         what, l, expected_rate(l), limit, ll_link_up[l], ll_link_rate[3 * l +: 3],
                          partner_state[l]));
     end else begin
       $display("%s: links %08h in L0 after %0d cycles", what, links, cycle - start);
@@ -1247,7 +1324,7 @@ module brezice_cluster_tb;
   endtask
 
   function automatic logic [31:0] link_sts_value(input int l);
-    return {15'h0, 1'b1, link_reversed[l], 3'(link_target_rate[l]), 4'(link_width[l]), 3'h0, 5'd9};
+    return {15'h0, 1'b1, link_reversed[l], 3'(expected_rate(l)), 4'(link_width[l]), 3'h0, 5'd9};
   endfunction
 
   task automatic check_link_sts(input logic [31:0] links, input string what);
@@ -1255,6 +1332,28 @@ module brezice_cluster_tb;
       if (links[l])
         burst_read(link_reg(l, LINK_STS), link_sts_value(l));
     burst_run(what);
+  endtask
+
+  // status of links that may be training: an unused link stays quiet, and
+  // Detect.Active and Polling show no width, reversal or rate
+  task automatic check_link_sts_training(input string what);
+    logic [31:0] data;
+    logic error;
+    int state;
+    for (int l = 0; l < link_total; l++) begin
+      ahb.read(link_reg(l, LINK_STS), data, error);
+      state = int'(data[4:0]);
+      if (error)
+        fail($sformatf("%s: LINK_STS %0d got ERROR", what, l));
+      else if (link_width[l] == 0 && data != 0)
+        fail($sformatf("%s: LINK_STS %0d = %08h on an unused link", what, l, data));
+      else if (state >= 1 && state <= 3 && data[15:8] != 0)
+        fail($sformatf("%s: LINK_STS %0d = %08h in state %0d", what, l, data, state));
+      else if (data[11:8] != 0 && int'(data[11:8]) != link_width[l])
+        fail($sformatf("%s: LINK_STS %0d = %08h, width other than %0d", what, l, data, link_width[l]));
+      else if ((data[15] && !link_reversed[l]) || int'(data[14:12]) > expected_rate(l))
+        fail($sformatf("%s: LINK_STS %0d = %08h, reversal or rate not planned", what, l, data));
+    end
   endtask
 
   task automatic bring_up(input int limit, input string what);
@@ -1630,14 +1729,13 @@ module brezice_cluster_tb;
     wait_link(l, 1'b0, 200, "retrain of link 21");
     fall = cycle;
 
-    // the silent partner's lanes still hold the TS2 of Configuration, because
-    // Gen1 data words restart no count, so RcvrLock passes at once and
-    // RcvrCfg times out after 48 ticks of 16 cycles
+    // the silent partner's lanes are in electrical idle, which restarts their
+    // TS counts, so RcvrLock times out after 24 ticks of 16 cycles
     while ((pipe_tx_elecidle & lanes) != lanes && cycle - fall < 2000)
       @(posedge pclk);
     irq_level(-1);
-    if (cycle - fall < 47 * 16 || cycle - fall > 48 * 16 + 16)
-      fail($sformatf("link 21 reached electrical idle %0d cycles after leaving L0, expected 48 ticks of 16",
+    if (cycle - fall < 23 * 16 || cycle - fall > 24 * 16 + 16)
+      fail($sformatf("link 21 reached electrical idle %0d cycles after leaving L0, expected 24 ticks of 16",
                      cycle - fall));
     fork
       begin
@@ -1839,6 +1937,43 @@ module brezice_cluster_tb;
     wait_tile_sts(8'hFF, bifurcation, 8'h00, 200, "configuration written back");
     check_link_sts(all, "links at the end");
     irq_level(-1);
+    reset_both_pclk_first();
+  endtask
+
+  // Both resets in mid traffic, with prst_n released long before hresetn.
+  // The pclk side then waits unconfigured, and every tile must show its reset
+  // state, x8 with nothing pending, until the register file's reset values
+  // arrive, which keep x8.
+  task automatic reset_both_pclk_first();
+    links_held = '0;
+    @(posedge hclk);
+    #0.1 hresetn = 1'b0;
+    prst_n = 1'b0;
+    for (int l = 0; l < link_total; l++)
+      partner_rst_n[l] = 1'b0;
+    for (int t = 0; t < tile_total; t++)
+      phy_present[t] = 8'h0;
+    clear_plan();
+    pclk_cycles(8);
+    quiet_check = 1'b1;
+    pclk_cycles(16);
+    #0.13 prst_n = 1'b1;
+    pclk_cycles(400);
+
+    @(posedge hclk);
+    #0.1 hresetn = 1'b1;
+    regs.reset();
+    for (int i = 0; i < 6; i++)
+      burst_read(tile_reg(0, TILE_STS), 32'h0, 32'hFF);
+    for (int t = 0; t < tile_total; t++)
+      burst_read(tile_reg(t, TILE_STS), 32'h0, 32'hFF);
+    burst_run("TILE_STS after prst_n and then hresetn");
+    wait_tile_sts(8'hFF, tile_bifurcation, 8'h00, 200, "reset configuration after both resets");
+    quiet_check = 1'b0;
+    for (int l = 0; l < link_total; l++)
+      burst_read(link_reg(l, LINK_STS), 32'h0);
+    burst_run("LINK_STS after both resets");
+    check_model_registers("register file after both resets");
   endtask
 
   // reset_pclk run: prst_n alone while every link carries traffic
@@ -1926,7 +2061,7 @@ module brezice_cluster_tb;
     check_events(32'hFFFF_0000 & all, '0, "events after prst_n, before training");
     start = cycle;
     while (cycle - start < 3000) begin
-      for (int t = 0; t < 2; t++) begin
+      for (int t = 0; t < tile_total; t++) begin
         ahb.read(tile_reg(t, TILE_STS), data, error);
         if (error || data != {24'h1, 8'(tile_bifurcation[t])})
           fail($sformatf("TILE_STS %0d = %08h%s while the links retrain", t, data, pick(error, " with ERROR", "")));
@@ -1942,7 +2077,7 @@ module brezice_cluster_tb;
       ahb.read(link_reg(4, LINK_STS), data, error);
       if (error || (data[11:8] != 0 && data[11:8] != 2))
         fail($sformatf("LINK_STS 4 = %08h while the links retrain", data));
-      hclk_cycles(100);
+      check_link_sts_training("links retraining after prst_n");
     end
 
     // links retrain with the configuration in force and the held writes
@@ -1953,6 +2088,152 @@ module brezice_cluster_tb;
     reg_check(ADDR_IRQ_STATUS, 32'h0F);
     if (irq !== 1'b1)
       fail("irq low with enabled link-up events pending");
+  endtask
+
+  // training run: rates capped by either end, a reversed x4, a lane that
+  // Polling drops, equalization acknowledged by single pulses, and a held
+  // Hot Reset
+  task automatic run_training();
+    logic [31:0] all;
+    logic [31:0] data;
+    longint start;
+    bit held;
+    tile_bifurcation[0] = 2;
+    tile_bifurcation[4] = 2;
+    tile_bifurcation[6] = 1;
+    tile_bifurcation[7] = 2;
+    for (int k = 0; k < 4; k++) begin
+      link_width[k] = 2;
+      link_width[28 + k] = 2;
+    end
+    link_width[16] = 1;
+    link_width[20] = 8;
+    link_width[24] = 4;
+    link_width[25] = 4;
+    link_reversed[24] = 1'b1;
+    for (int l = 0; l < link_total; l++) begin
+      link_target_rate[l] = 0;
+      offer_mode[l] = link_width[l] != 0 ? 2 : 0;
+    end
+    link_target_rate[0] = 2;
+    link_target_rate[3] = 4;
+    link_partner_rate[3] = 3;
+    link_target_rate[29] = 4;
+    link_partner_rate[29] = 2;
+    link_target_rate[30] = 1;
+    link_target_rate[31] = 4;
+    link_partner_rate[31] = 1;
+    eq_pulse = 1'b1;
+
+    // lane 0 of tile 0 acknowledges last, well after lane 1 has
+    configure();
+    all = planned_links();
+    attach_partners(all);
+    phy_eq_delay[0][3:0] = 4'd14;
+    phy_eq_delay[0][7:4] = 4'd2;
+
+    // lane 1 of tile 4 is detected but stays in electrical idle, so link 16
+    // waits 24 ticks in Polling.Active and goes on as x1
+    phy_present[4][1] = 1'b1;
+    phy_partner[4][3:2] = 2'd0;
+    phy_index[4][5:3] = 3'd1;
+    wait_links_up(all, 24000, "links at their common rates");
+    hclk_cycles(48);
+    check_link_sts(all, "links at their common rates");
+    links_held = all;
+    for (int p = 0; p < 2; p++)
+      if (eq_done[p] == 0)
+        fail($sformatf("lane %0d of link 0 was never equalized", p));
+
+    // Hot Reset of link 2 is held past its two ticks until released
+    links_held[2] = 1'b0;
+    reg_write(link_reg(2, LINK_EVT), 32'h3);
+    reg_write(link_reg(2, LINK_CTRL), 32'h180);
+    wait_link(2, 1'b0, 400, "Hot Reset of link 2");
+    hclk_cycles(16);
+    start = cycle;
+    held = 1'b0;
+    while (cycle - start < 3000) begin
+      reg_read(link_reg(2, LINK_STS), data);
+      if (data[4:0] == 5'd15)
+        held = 1'b1;
+      else if (held)
+        fail($sformatf("LINK_STS 2 = %08h, out of Hot Reset while hot_reset is set", data));
+      if (data[16] || ll_link_up[2])
+        fail($sformatf("link 2 up while hot_reset is set, LINK_STS %08h", data));
+      hclk_cycles(40);
+    end
+    if (!held)
+      fail("link 2 never reached Hot Reset");
+    if (!partner_hot_reset[2])
+      fail("the partner of link 2 received no TS1 with the Hot Reset bit");
+    for (int l = 0; l < link_total; l++)
+      if (l != 2 && partner_hot_reset[l])
+        fail($sformatf("the partner of link %0d received a TS1 with the Hot Reset bit", l));
+    reg_check(link_reg(2, LINK_EVT), 32'h2);
+    reg_write(link_reg(2, LINK_CTRL), 32'h80);
+    wait_link(2, 1'b1, 9000, "link 2 after Hot Reset");
+    links_held[2] = 1'b1;
+    hclk_cycles(48);
+    check_link_sts(all, "links after the Hot Reset of link 2");
+    check_events(all, 32'h4, "events after the Hot Reset of link 2");
+
+    reset_under_test_clocks();
+  endtask
+
+  // tclkG rises 2.5 x G ns into each 10 ns period, high for half of it
+  task automatic test_clock_periods(input int count);
+    repeat (count) begin
+      tclk[0] = 1'b1;
+      tclk[2] = 1'b0;
+      #2.5 tclk[1] = 1'b1;
+      tclk[3] = 1'b0;
+      #2.5 tclk[2] = 1'b1;
+      tclk[0] = 1'b0;
+      #2.5 tclk[3] = 1'b1;
+      tclk[1] = 1'b0;
+      #2.5;
+    end
+    tclk[2] = 1'b0;
+    #2.5 tclk[3] = 1'b0;
+  endtask
+
+  function automatic logic [5026:0] output_state();
+    return {pipe_tx_data, pipe_tx_sync, pipe_tx_valid, pipe_tx_elecidle, pipe_rate, pipe_eq_req, ll_rx_data,
+            ll_rx_sync, ll_rx_valid, ll_tx_ready, ll_tx_os_req, ll_link_up, ll_link_rate, irq, ahb_hrdata,
+            ahb_hreadyout, ahb_hresp};
+  endfunction
+
+  // In test mode every flop runs on its group's test clock. prst_n is
+  // asserted with the functional clocks stopped, and must reach the outputs
+  // under tclk0 to tclk3 alone.
+  task automatic reset_under_test_clocks();
+    logic [5026:0] held_outputs;
+    links_held = '0;
+    for (int l = 0; l < link_total; l++)
+      partner_rst_n[l] = 1'b0;
+    pclk_on = 1'b0;
+    hclk_on = 1'b0;
+    #4 test_mode = 1'b1;
+    #1 prst_n = 1'b0;
+    #1 held_outputs = output_state();
+    if (pipe_tx_elecidle[47:40] != 8'h00 || ll_link_up[20] !== 1'b1)
+      fail($sformatf("link 20 not in L0 as test mode starts: pipe_tx_elecidle %016h", pipe_tx_elecidle));
+
+    // pclk alone moves nothing
+    pclk_on = 1'b1;
+    #40 pclk_on = 1'b0;
+    #2;
+    if (output_state() !== held_outputs)
+      fail("outputs changed under pclk in test mode");
+
+    test_clock_periods(48);
+    if (pipe_tx_elecidle !== '1 || pipe_tx_valid !== '0 || pipe_rate !== '0 || pipe_eq_req !== '0)
+      fail($sformatf("prst_n under the test clocks: pipe_tx_elecidle %016h pipe_tx_valid %016h pipe_rate %048h pipe_eq_req %016h",
+                     pipe_tx_elecidle, pipe_tx_valid, pipe_rate, pipe_eq_req));
+    if (ll_tx_ready !== '0 || ll_tx_os_req !== '0 || ll_rx_valid !== '0 || ll_link_up !== '0 || ll_link_rate !== '0)
+      fail($sformatf("prst_n under the test clocks: ll_tx_ready %08h ll_tx_os_req %08h ll_rx_valid %016h ll_link_up %08h ll_link_rate %024h",
+                     ll_tx_ready, ll_tx_os_req, ll_rx_valid, ll_link_up, ll_link_rate));
   endtask
 
   // workload run: every lane in L0 at Gen5 with traffic both ways
@@ -2015,6 +2296,7 @@ module brezice_cluster_tb;
     link_reversed[13] = 1'b1;
     link_reversed[21] = 1'b1;
     link_reversed[23] = 1'b1;
+    stray_ack = 1'b1;
     bring_up(20000, "every lane at Gen5");
     all = planned_links();
     links_held = all;
@@ -2063,9 +2345,15 @@ module brezice_cluster_tb;
     $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
   endtask
 
-  // watchdog
+  // watchdog, also on time because pclk stops in test mode
   task automatic watchdog(input int limit_cycles);
-    pclk_cycles(limit_cycles);
+    real period;
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    fork
+      pclk_cycles(limit_cycles);
+      #(2.0 * period * limit_cycles);
+    join_any
     $display("BENCH FAIL %s: watchdog after %0d pclk cycles", test, limit_cycles);
     $finish;
   endtask
@@ -2084,6 +2372,7 @@ module brezice_cluster_tb;
       "reset_hclk": run_reset_hclk();
       "reset_pclk": run_reset_pclk();
       "workload": run_workload();
+      "training": run_training();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
