@@ -319,11 +319,26 @@ package brezice_model_pkg;
       return link_rules::steer_valid(steer, sources) ? steer : STEER_IDENTITY;
     endfunction
 
+    // every lane of the link's group within reach of its mirrored slot
+    static function automatic logic reversible(input logic [1:0] bifurcation, input int link,
+                                               input logic [23:0] steer, input int sources);
+      logic [7:0] reach;
+      int w;
+      w = bifurcation_width(bifurcation);
+      for (int i = 0; i < w; i++) begin
+        reach = link_rules::reachable_lanes(link * w + w - 1 - i, sources);
+        if (!reach[steer_lane(steer, link * w + i)])
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     // training outcome of link k against one partner, from the lanes it is wired to (present) and the
     // partner's own lane number on each of them
     static function automatic outcome_t expected_outcome(input logic [1:0] bifurcation, input int link,
                                                   input logic [3:0] target_width, input logic [23:0] steer,
-                                                  input logic [7:0] present, input logic [23:0] partner_lane);
+                                                  input logic [7:0] present, input logic [23:0] partner_lane,
+                                                  input int sources);
       outcome_t result;
       int w;
       int candidates;
@@ -335,6 +350,7 @@ package brezice_model_pkg;
       logic normal_order;
       logic opposite_order;
       logic reversed_order;
+      logic can_reverse;
       result = '0;
       w = bifurcation_width(bifurcation);
       if (link >= 8 / w)
@@ -345,6 +361,7 @@ package brezice_model_pkg;
         number[i] = int'(partner_lane[3*steer_lane(steer, link * w + i) +: 3]);
         in_set[i] = i < candidates && present[steer_lane(steer, link * w + i)];
       end
+      can_reverse = link_rules::reversible(bifurcation, link, steer, sources);
       width = 0;
       normal_fits = 1'b0;
       reversed_fits = 1'b0;
@@ -353,7 +370,7 @@ package brezice_model_pkg;
         logic reversed_ok;
         if (width == 0 && size <= candidates) begin
           normal_ok = 1'b1;
-          reversed_ok = 1'b1;
+          reversed_ok = can_reverse;
           for (int j = 0; j < size; j++) begin
             normal_ok &= in_set[j];
             reversed_ok &= in_set[w - 1 - j];
@@ -368,7 +385,7 @@ package brezice_model_pkg;
       if (width == 0)
         return result;
       normal_order = 1'b1;
-      opposite_order = width == w;
+      opposite_order = width == w && can_reverse;
       reversed_order = 1'b1;
       for (int j = 0; j < width; j++) begin
         normal_order &= number[j] == j;

@@ -3,9 +3,10 @@
 module brezice_tile_tb;
   import brezice_model_pkg::*;
 
-  // the tile's default, which the x2 run's steering map relies on. expected_outcome also takes every reversal
-  // as reachable, which is certain only with 8.
-  localparam int STEER_SOURCES = 8;
+  // the tile's STEER_SOURCES is out of the bench's sight, so maps and reversals are judged at the lowest
+  // accepted value. expect_link fails a run whose outcome would change at any value up to the highest.
+  localparam int STEER_SOURCES_LOW = 4;
+  localparam int STEER_SOURCES_HIGH = 8;
   localparam int RX_LATENCY = 5;
   // gen1 is due after eight idle cycles at the transmit command, which runs four cycles ahead of
   // pipe_tx_elecidle. The bound leaves room for the rate's own registers.
@@ -320,7 +321,7 @@ module brezice_tile_tb;
   int          width_now;
 
   always_comb begin
-    steer_map = link_rules::steer_in_force(steer_force, STEER_SOURCES);
+    steer_map = link_rules::steer_in_force(steer_force, STEER_SOURCES_LOW);
     width_now = bifurcation_width(bif_force);
   end
 
@@ -1248,7 +1249,7 @@ module brezice_tile_tb;
     partner_lanes[j] = 4'(lanes);
     partner_rate[j] = rate;
     for (int q = 0; q < 8; q++)
-      partner_wire[j][q] = q < lanes ? steer_lane(link_rules::steer_in_force(steer, STEER_SOURCES),
+      partner_wire[j][q] = q < lanes ? steer_lane(link_rules::steer_in_force(steer, STEER_SOURCES_LOW),
                                                   j * w + (reversed ? w - 1 - q : q)) : -1;
   endtask
 
@@ -1270,9 +1271,21 @@ module brezice_tile_tb;
         numbers[3*partner_wire[k][q] +: 3] = 3'(q);
       end
     end
-    outcome = link_rules::expected_outcome(bif_force, k, cfg_target_width[4*k +: 4], steer_map, present, numbers);
+    outcome = link_rules::expected_outcome(bif_force, k, cfg_target_width[4*k +: 4], steer_map, present, numbers,
+                                           STEER_SOURCES_LOW);
     if (!outcome.ok)
       fail($sformatf("bench set up link %0d with a wiring the tile cannot train", k));
+
+    // same map and outcome at every steering size
+    for (int sources = STEER_SOURCES_LOW + 1; sources <= STEER_SOURCES_HIGH; sources++) begin
+      logic [23:0] map;
+      map = link_rules::steer_in_force(steer_force, sources);
+      if (map != steer_map
+          || link_rules::expected_outcome(bif_force, k, cfg_target_width[4*k +: 4], map, present, numbers, sources)
+             != outcome)
+        fail($sformatf("bench set up link %0d with a map or wiring whose outcome changes at %0d steering sources", k,
+                       sources));
+    end
     expect_valid[k] = 1'b1;
     expect_width[k] = int'(outcome.width);
     expect_reversed[k] = outcome.reversed;
@@ -1485,8 +1498,9 @@ module brezice_tile_tb;
 
   task automatic run_x2();
     logic [23:0] steer;
-    // slots 4 and 5 take lanes 6 and 7, out of reach below six steering sources
-    steer = {3'd5, 3'd4, 3'd7, 3'd6, 3'd1, 3'd0, 3'd3, 3'd2};
+    // every slot off its own lane by a step that four sources reach (7-s, x4 mirror or x2 mirror). Link 1's
+    // partner is wired reversed across its swapped pair, so the reversal undoes the swap at the crossbar.
+    steer = {3'd0, 3'd5, 3'd4, 3'd7, 3'd2, 3'd3, 3'd6, 3'd1};
     cfg_bifurcation = 2'd2;
     cfg_steer = steer;
     bif_force = 2'd2;
