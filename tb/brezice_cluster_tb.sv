@@ -881,8 +881,8 @@ module brezice_cluster_tb;
   endfunction
 
   // the acknowledge goes out in a data slot, at Gen3+ only in the third
-  // slot of a block; stray ones, which the tile must ignore, go out in
-  // cycles with neither a request nor a data slot
+  // slot of a block. Stray ones go out in cycles with neither a request nor
+  // a data slot, and the tile must ignore them
   bit stray_ack = 1'b0;
 
   always_comb begin
@@ -1334,8 +1334,8 @@ module brezice_cluster_tb;
     burst_run(what);
   endtask
 
-  // status of links that may be training: an unused link stays quiet, and
-  // Detect.Active and Polling show no width, reversal or rate
+  // an unused link stays quiet, and Detect.Active and Polling show no width,
+  // reversal or rate
   task automatic check_link_sts_training(input string what);
     logic [31:0] data;
     logic error;
@@ -1940,10 +1940,9 @@ module brezice_cluster_tb;
     reset_both_pclk_first();
   endtask
 
-  // Both resets in mid traffic, with prst_n released long before hresetn.
-  // The pclk side then waits unconfigured, and every tile must show its reset
-  // state, x8 with nothing pending, until the register file's reset values
-  // arrive, which keep x8.
+  // both resets in mid traffic, prst_n released long before hresetn. The
+  // pclk side waits unconfigured, so every tile shows its reset state, x8
+  // with nothing pending, and the reset values sent after hresetn keep it
   task automatic reset_both_pclk_first();
     links_held = '0;
     @(posedge hclk);
@@ -2091,8 +2090,8 @@ module brezice_cluster_tb;
   endtask
 
   // training run: rates capped by either end, a reversed x4, a lane that
-  // Polling drops, equalization acknowledged by single pulses, and a held
-  // Hot Reset
+  // Polling drops, a far end outside a link's width, equalization
+  // acknowledged by single pulses, and a held Hot Reset
   task automatic run_training();
     logic [31:0] all;
     logic [31:0] data;
@@ -2107,6 +2106,8 @@ module brezice_cluster_tb;
       link_width[28 + k] = 2;
     end
     link_width[16] = 1;
+    link_width[17] = 1;
+    link_target_width[17] = 1;
     link_width[20] = 8;
     link_width[24] = 4;
     link_width[25] = 4;
@@ -2137,10 +2138,19 @@ module brezice_cluster_tb;
     phy_present[4][1] = 1'b1;
     phy_partner[4][3:2] = 2'd0;
     phy_index[4][5:3] = 3'd1;
-    wait_links_up(all, 24000, "links at their common rates");
+
+    // lane 3 of tile 4 lies outside link 17's single lane, and the lone far
+    // end there stays in Polling, so its words must never reach slot 35
+    phy_present[4][3] = 1'b1;
+    phy_partner[4][7:6] = 2'd3;
+    phy_index[4][11:9] = 3'd0;
+    partner_lanes[19] = 4'd1;
+    partner_rate[19] = 3'd0;
+    partner_rst_n[19] = 1'b1;
+    wait_links_up(all & ~32'h1_0000, 12000, "links at their common rates");
     hclk_cycles(48);
-    check_link_sts(all, "links at their common rates");
-    links_held = all;
+    check_link_sts(all & ~32'h1_0000, "links at their common rates");
+    links_held = all & ~32'h1_0000;
     for (int p = 0; p < 2; p++)
       if (eq_done[p] == 0)
         fail($sformatf("lane %0d of link 0 was never equalized", p));
@@ -2153,7 +2163,7 @@ module brezice_cluster_tb;
     hclk_cycles(16);
     start = cycle;
     held = 1'b0;
-    while (cycle - start < 3000) begin
+    while (cycle - start < 2000) begin
       reg_read(link_reg(2, LINK_STS), data);
       if (data[4:0] == 5'd15)
         held = 1'b1;
@@ -2174,8 +2184,12 @@ module brezice_cluster_tb;
     reg_write(link_reg(2, LINK_CTRL), 32'h80);
     wait_link(2, 1'b1, 9000, "link 2 after Hot Reset");
     links_held[2] = 1'b1;
+
+    // link 16 is meanwhile still in Polling
+    wait_links_up(32'h1_0000, 16000, "link 16 as x1");
+    links_held[16] = 1'b1;
     hclk_cycles(48);
-    check_link_sts(all, "links after the Hot Reset of link 2");
+    check_link_sts(all, "links at the end of training");
     check_events(all, 32'h4, "events after the Hot Reset of link 2");
 
     reset_under_test_clocks();
@@ -2204,9 +2218,9 @@ module brezice_cluster_tb;
             ahb_hreadyout, ahb_hresp};
   endfunction
 
-  // In test mode every flop runs on its group's test clock. prst_n is
-  // asserted with the functional clocks stopped, and must reach the outputs
-  // under tclk0 to tclk3 alone.
+  // in test mode every flop runs on its group's test clock, so a reset
+  // asserted with pclk and hclk stopped must reach the outputs under tclk0
+  // to tclk3 alone
   task automatic reset_under_test_clocks();
     logic [5026:0] held_outputs;
     links_held = '0;
@@ -2284,7 +2298,7 @@ module brezice_cluster_tb;
     longint cycles;
     for (int t = 0; t < tile_total; t++)
       tile_bifurcation[t] = 2;
-    tile_steer[6] = {3'd2, 3'd1, 3'd0, 3'd7, 3'd6, 3'd5, 3'd4, 3'd3};
+    tile_steer[6] = {3'd4, 3'd5, 3'd6, 3'd7, 3'd0, 3'd1, 3'd2, 3'd3};
     for (int t = 0; t < tile_total; t++) begin
       for (int k = 0; k < 8 / bifurcation_width(tile_bifurcation[t]); k++) begin
         link_width[4 * t + k] = bifurcation_width(tile_bifurcation[t]);
