@@ -6,12 +6,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 STEER_SOURCES ?= 8
 TILE_SDC ?= constraints/brezice_tile_flow.sdc
+
+BUILD ?= build
 export FLOW_HOME
 
-TILE := build/brezice_tile
-CLUSTER := build/brezice_cluster
-STAMPS := build/flow/stamps
-CASES := build/flow/cases
+TILE := $(BUILD)/brezice_tile
+CLUSTER := $(BUILD)/brezice_cluster
+STAMPS := $(BUILD)/flow/stamps
+CASES := $(BUILD)/flow/cases
+CI := $(BUILD)/ci
 MODES := func shift capture
 
 YOSYS := yosys -q
@@ -19,9 +22,11 @@ OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 tile_rtl := $(shell python3 scripts/rtl_files.py brezice_tile)
 cluster_rtl := $(shell python3 scripts/rtl_files.py brezice_cluster)
-common := $(wildcard flow/common/*.tcl)
-constraints := $(wildcard constraints/*.sdc)
 platform := $(FLOW_HOME)/platforms/asap7
+gate_liberty := $(addprefix build/flow/liberty/,$(notdir \
+  $(wildcard $(platform)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib)))
+common := $(wildcard flow/common/*.tcl) $(gate_liberty)
+constraints := $(wildcard constraints/*.sdc)
 kit_files := $(wildcard $(platform)/lef/asap7_tech_1x_201209.lef \
   $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
   $(platform)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SF][SF]_nldm_[0-9]*.lib* \
@@ -29,6 +34,7 @@ kit_files := $(wildcard $(platform)/lef/asap7_tech_1x_201209.lef \
   $(platform)/openRoad/make_tracks.tcl)
 
 .PHONY: all ci tile-synth tile-floorplan tile-place tile-report tile-picture tile-early \
+  tile-function cluster-function cluster-early tile-place-figures tile-ir xcheck-tile xcheck-cluster \
   cluster-synth cluster-floorplan cluster-picture flow-check flow-cases clean FORCE
 
 all: tile-report
@@ -36,11 +42,12 @@ all: tile-report
 # content stamps
 # A stamp holds the hash of its files' content and of the named variables. It
 # is rewritten only when that hash changes, so the stage behind it reruns on new
-# content and never on a new date alone.
+# content and never on a new date alone. The hash goes to a file named after the
+# shell first, since the two makes of a CI run share the kit's stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$(1)); $(foreach v,$(2),echo '$(v)=$($(v))';) } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(@F)"; fi
+	@{ sha256sum $(filter-out FORCE,$(1)); $(foreach v,$(2),echo '$(v)=$($(v))';) } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "changed: $(@F)"; fi
 endef
 
 # $(call openroad,design dir,script,log name,sdc,more variables)
@@ -51,8 +58,24 @@ define openroad
 	  || { tail -20 $(1)/logs/$(3).log; exit 1; }
 endef
 
+# $(call signoff,configuration,output folder,arguments)
+define signoff
+	@mkdir -p $(dir $(2))
+	@echo "signoff run $(1) $(3)"
+	@signoff run $(1) -j 4 $(3) --out $(2) > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+	@grep -E '^(FAIL|ERROR) |^SIGNOFF ' $(2).log
+endef
+
 $(STAMPS)/kit: FORCE
 	$(call stamp,$(kit_files),FLOW_HOME)
+
+# sequential cells for timing
+# The ICG cells lose the condition on their falling clock arc, see
+# flow/common/corners.tcl.
+build/flow/liberty/%.lib: $(platform)/lib/NLDM/%.lib flow/common/gate_arcs.awk
+	@mkdir -p $(@D)
+	@awk -v gates=$$(grep -c '^ *cell (ICG' $<) -f flow/common/gate_arcs.awk $< > $@.$$$$; \
+	  mv $@.$$$$ $@
 
 # tile synthesis
 tile-synth: $(TILE)/1_synth.v
@@ -113,8 +136,9 @@ $(TILE)/reports/3_place_%.txt: $(STAMPS)/tile_report_%
 
 # checks
 # check_placed holds the placed tile to the floorplan and scan targets, and
-# check_flow fails on unconstrained endpoints, unmatched constraints and loose
-# supply pins, in every mode. Each writes its report only when it passes.
+# check_flow fails on unconstrained endpoints, unmatched constraints, ports
+# without delays and loose supply pins, in every mode. Each writes its report
+# only when it passes.
 flow-check: $(TILE)/reports/check_placed.txt \
   $(foreach mode,flow $(MODES),$(TILE)/reports/check_flow_$(mode).txt) flow-cases
 
@@ -132,10 +156,45 @@ $(TILE)/reports/check_flow_%.txt: $(STAMPS)/check_flow_%
 	$(call openroad,$(TILE),scripts/check_flow.tcl,check_flow_$*,constraints/brezice_tile_$*.sdc)
 	@cp $(TILE)/logs/check_flow_$*.log $@
 
+# figures before the clock tree
+# Insertion delay and skew need a tree, so only utilization and the SLVT share
+# are measured here.
+tile-place-figures: $(TILE)/reports/measure_placed.txt
+
+$(STAMPS)/measure_placed: FORCE $(TILE)/3_place.odb scripts/measure_tile.tcl flow/common/platform.tcl
+	$(call stamp,$^)
+
+$(TILE)/reports/measure_placed.txt: $(STAMPS)/measure_placed
+	@echo "openroad scripts/measure_tile.tcl utilization slvt"
+	@ODB=$(TILE)/3_place.odb FIGURES="utilization slvt" $(OPENROAD) scripts/measure_tile.tcl \
+	  > $(TILE)/logs/measure_placed.log 2>&1 || { cat $(TILE)/logs/measure_placed.log; exit 1; }
+	@grep '^FIGURE' $(TILE)/logs/measure_placed.log > $@
+	@cat $@
+
+# early drop on the tile's grid
+tile-ir: $(TILE)/reports/ir_early.txt
+
+$(STAMPS)/ir_early: FORCE $(TILE)/2_3_pdn.odb flow/tile/ir_early.tcl flow/common/platform.tcl
+	$(call stamp,$^)
+
+$(TILE)/reports/ir_early.txt: $(STAMPS)/ir_early
+	@echo "openroad flow/tile/ir_early.tcl"
+	@DESIGN_DIR=$(TILE) $(OPENROAD) flow/tile/ir_early.tcl > $(TILE)/logs/ir_early.log 2>&1 \
+	  || { cat $(TILE)/logs/ir_early.log; exit 1; }
+	@grep '^ir_early:' $(TILE)/logs/ir_early.log > $@
+	@tail -1 $@
+
+# four-state reset check
+xcheck-tile xcheck-cluster: xcheck-%:
+	@mkdir -p $(BUILD)/flow
+	@scripts/xcheck.sh $* > $(BUILD)/flow/xcheck_$*.log 2>&1 || { cat $(BUILD)/flow/xcheck_$*.log; exit 1; }
+	@tail -1 $(BUILD)/flow/xcheck_$*.log
+
 # bad inputs
 # Each case must make its check fail with the named finding. A crash or a
 # missing file does not count as the expected failure.
-flow-cases: $(CASES)/pipe_pin_north.txt $(CASES)/unmatched_port.txt $(CASES)/floating_supply.txt
+flow-cases: $(foreach case,pipe_pin_north unmatched_port floating_supply ir_sparse_straps \
+  tile_tiny_core bifurcation_no_reset,$(CASES)/$(case).txt)
 
 $(STAMPS)/case_pipe_pin_north: FORCE tests/cases/pipe_pin_north.tcl scripts/check_placed.tcl $(TILE)/3_place.odb
 	$(call stamp,$^)
@@ -144,17 +203,20 @@ $(CASES)/pipe_pin_north.txt: $(STAMPS)/case_pipe_pin_north
 	@mkdir -p $(@D)
 	@DESIGN_DIR=$(TILE) CHECK_EDIT=tests/cases/pipe_pin_north.tcl $(OPENROAD) scripts/check_placed.tcl > $@.log 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL pins' $@.log && grep '^FAIL' $@.log > $@
+	@echo "case pipe_pin_north: $$(head -1 $@)"
 
-$(STAMPS)/case_unmatched_port: FORCE tests/cases/unmatched_port.sdc scripts/check_flow.tcl $(TILE)/3_place.odb
+$(STAMPS)/case_unmatched_port: FORCE tests/cases/unmatched_port.sdc scripts/check_flow.tcl $(common) $(TILE)/3_place.odb
 	$(call stamp,$^)
 
 $(CASES)/unmatched_port.txt: $(STAMPS)/case_unmatched_port
 	@mkdir -p $(@D)
 	@DESIGN_DIR=$(TILE) SDC_FILE=tests/cases/unmatched_port.sdc $(OPENROAD) scripts/check_flow.tcl > $@.log 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL sdc' $@.log && grep -q '^FAIL unconstrained' $@.log \
-	  && grep '^FAIL' $@.log > $@
+	  && grep -q '^FAIL ports' $@.log && grep '^FAIL' $@.log > $@
+	@echo "case unmatched_port: $$(head -1 $@)"
 
-$(STAMPS)/case_floating_supply: FORCE tests/cases/floating_supply.tcl scripts/check_flow.tcl $(TILE)/3_place.odb $(TILE_SDC)
+$(STAMPS)/case_floating_supply: FORCE tests/cases/floating_supply.tcl scripts/check_flow.tcl $(common) \
+    $(TILE)/3_place.odb $(TILE_SDC) $(constraints)
 	$(call stamp,$^)
 
 $(CASES)/floating_supply.txt: $(STAMPS)/case_floating_supply
@@ -162,19 +224,68 @@ $(CASES)/floating_supply.txt: $(STAMPS)/case_floating_supply
 	@DESIGN_DIR=$(TILE) SDC_FILE=$(TILE_SDC) CHECK_EDIT=tests/cases/floating_supply.tcl \
 	  $(OPENROAD) scripts/check_flow.tcl > $@.log 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL supply' $@.log && grep '^FAIL' $@.log > $@
+	@echo "case floating_supply: $$(head -1 $@)"
 
-# sign-off's early checks on the placed tile
+$(STAMPS)/case_ir_sparse_straps: FORCE tests/cases/ir_sparse_straps.tcl flow/tile/ir_early.tcl $(TILE)/2_3_pdn.odb
+	$(call stamp,$^)
+
+$(CASES)/ir_sparse_straps.txt: $(STAMPS)/case_ir_sparse_straps
+	@mkdir -p $(@D)/ir_sparse_straps
+	@DESIGN_DIR=$(TILE) OUT_DB=$(@D)/ir_sparse_straps.odb $(OPENROAD) tests/cases/ir_sparse_straps.tcl > $@.log 2>&1
+	@DESIGN_DIR=$(TILE) IR_DB=$(@D)/ir_sparse_straps.odb REPORT_DIR=$(@D)/ir_sparse_straps \
+	  $(OPENROAD) flow/tile/ir_early.tcl >> $@.log 2>&1; \
+	  test $$? -ne 0 && grep '^ir_early: worst .* against' $@.log > $@
+	@rm -f $(@D)/ir_sparse_straps.odb
+	@echo "case ir_sparse_straps: $$(head -1 $@)"
+
+$(STAMPS)/case_tile_tiny_core: FORCE tests/cases/tile_tiny_core.tcl scripts/measure_tile.tcl $(TILE)/2_3_pdn.odb
+	$(call stamp,$^)
+
+$(CASES)/tile_tiny_core.txt: $(STAMPS)/case_tile_tiny_core
+	@mkdir -p $(@D)
+	@DESIGN_DIR=$(TILE) OUT_DB=$(@D)/tile_tiny_core.odb $(OPENROAD) tests/cases/tile_tiny_core.tcl > $@.log 2>&1
+	@ODB=$(@D)/tile_tiny_core.odb FIGURES=utilization $(OPENROAD) scripts/measure_tile.tcl >> $@.log 2>&1; \
+	  test $$? -eq 1 && grep '^measure_tile: utilization_pct .* over the limit' $@.log > $@
+	@rm -f $(@D)/tile_tiny_core.odb
+	@echo "case tile_tiny_core: $$(head -1 $@)"
+
+$(CASES)/bifurcation_no_reset.txt: FORCE
+	@mkdir -p $(@D)
+	@scripts/xcheck.sh tile tests/cases/bifurcation_no_reset.patch > $@.log 2>&1; \
+	  test $$? -eq 1 && grep -q '^xcheck tile: simulating' $@.log && grep '^xcheck: FAIL' $@.log > $@
+	@echo "case bifurcation_no_reset: $$(head -1 $@)"
+
+# sign-off's early checks
+# Constraints and taps of the placed tile, and the cluster's constraints on its
+# synthesized netlist.
 tile-early: $(TILE)/3_place.odb
-	signoff run signoff/brezice_tile.toml --early $<
+	$(call signoff,signoff/brezice_tile.toml,$(CI)/tile_early,--early $<)
+
+cluster-early: $(CLUSTER)/1_synth.v
+	$(call signoff,signoff/brezice_cluster.toml,$(CI)/cluster_early,--early $<)
+
+# sign-off's function checks
+comma := ,
+
+tile-function:
+	$(call signoff,signoff/brezice_tile.toml,$(CI)/tile_function,--only lock$(comma)design$(comma)bench)
+
+cluster-function:
+	$(call signoff,signoff/brezice_cluster.toml,$(CI)/cluster_function,--only lock$(comma)design$(comma)bench)
 
 # continuous integration
-# Sign-off's function checks on both levels, the tile's flow through placement
-# with its own checks, and the early constraint and tap checks on the placed
-# tile and on the cluster's netlist.
-ci: flow-check tile-early $(CLUSTER)/1_synth.v
-	signoff run signoff/brezice_tile.toml --only lock,design,bench
-	signoff run signoff/brezice_cluster.toml --only lock,design,bench
-	signoff run signoff/brezice_cluster.toml --early $(CLUSTER)/1_synth.v
+# Two jobs run at a time, of at most four threads each. Placement sets the
+# time, so it runs in a make of its own beside the function checks, and the
+# checks on the placed tile follow.
+ci_side := tile-function cluster-function cluster-early xcheck-tile xcheck-cluster
+ci_placed := flow-check tile-report tile-place-figures tile-ir tile-early
+
+ci:
+	@$(MAKE) --no-print-directory -j 2 $(TILE)/1_synth.v $(CLUSTER)/1_synth.v
+	@$(MAKE) --no-print-directory $(TILE)/3_place.odb & placement=$$!; \
+	  $(MAKE) --no-print-directory $(ci_side); side=$$?; \
+	  wait $$placement && test $$side -eq 0
+	@$(MAKE) --no-print-directory -j 2 $(ci_placed)
 
 # pictures
 tile-picture: $(TILE)/3_place.png
@@ -218,7 +329,7 @@ $(CLUSTER)/2_1_floorplan.png: $(STAMPS)/cluster_picture
 	$(PYTHON_EXE) scripts/layout_picture.py $(CLUSTER)/2_1_floorplan.def $@ $(TILE)/brezice_tile.lef
 
 clean:
-	rm -rf $(TILE) $(CLUSTER) build/flow/stamps build/flow/cases
+	rm -rf $(TILE) $(CLUSTER) $(STAMPS) $(CASES) $(CI) build/flow/liberty
 
 # clock tree, routing and views
 -include flow/backend.mk

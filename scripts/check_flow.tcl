@@ -50,8 +50,45 @@ if {[regexp {(Warning|Error):} $setup_log] && $unconstrained == 0} {
   fail unconstrained "check_setup: [string trim $setup_log]"
 }
 
-# supply pins
+# port delays
+# Every port but the clocks, test_mode and those held by case analysis needs
+# a delay. The timer has no query for a port's delays, so the constraints are
+# written out and read back by port.
 set block [ord::get_db_block]
+set written $design_dir/logs/check_flow_[pid].sdc
+write_sdc -no_timestamp $written
+set channel [open $written]
+set lines [split [read $channel] \n]
+close $channel
+file delete $written
+foreach line $lines {
+  if {[regexp {^(set_case_analysis|set_input_delay|set_output_delay) .*\[get_ports \{([^\}]*)\}\]} \
+    $line -> command names]} {
+    foreach name $names {
+      set port_setting($command,$name) 1
+    }
+  }
+}
+set undelayed 0
+foreach bterm [$block getBTerms] {
+  set name [string map {\\[ [ \\] ]} [$bterm getName]]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND} || $name in {pclk tclk0 tclk1 tclk2 tclk3 test_mode}
+    || [info exists port_setting(set_case_analysis,$name)]} {
+    continue
+  }
+  set command [expr {[$bterm getIoType] eq "OUTPUT" ? "set_output_delay" : "set_input_delay"}]
+  if {![info exists port_setting($command,$name)]} {
+    incr undelayed
+    if {$undelayed <= 20} {
+      fail ports "$name has no $command"
+    }
+  }
+}
+if {$undelayed > 20} {
+  fail ports "[expr {$undelayed - 20}] more ports without a delay"
+}
+
+# supply pins
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -81,4 +118,4 @@ if {$failures > 0} {
   puts "check_flow: $failures failures with [file tail $::env(SDC_FILE)]"
   exit 1
 }
-puts "check_flow: constraints, endpoints and supplies clean with [file tail $::env(SDC_FILE)]"
+puts "check_flow: constraints, endpoints, port delays and supplies clean with [file tail $::env(SDC_FILE)]"

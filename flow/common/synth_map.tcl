@@ -8,6 +8,9 @@ foreach pattern $synth_dont_use_cells {
 }
 
 # flops
+# Each flop takes the name of the register it drives, with a _reg suffix, so
+# that crossing entries and equivalence find it by its RTL name.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 set flop_liberty [lindex [kit_liberty slow [lindex $vt_names 0]] end]
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
 opt
