@@ -58,3 +58,13 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `tile_route_1 <tile_route_1.rst>`_
+     - tile
+     - uncommitted RTL
+     - detailed route, stopped after its first pass
+     - -4.8
+     - -12.7
+     - +4.7
+     - 0
+     - 82,042 after the first pass
+     - 5,774 with taps
