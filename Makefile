@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-STEER_SOURCES ?= 8
+STEER_SOURCES ?= 4
 TILE_SDC ?= constraints/brezice_tile_flow.sdc
 
 BUILD ?= build

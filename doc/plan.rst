@@ -690,6 +690,18 @@ um\ :sup:`2` the outline grows to about 128 x 64 um. The outline is fixed at
 RTL freeze from the first routed pass. Synthesis figures are recorded in the
 run records.
 
+Size parameter
+~~~~~~~~~~~~~~
+
+``STEER_SOURCES`` is set to 4, the value that comes nearest the planned tile
+size. Only the crossbar scales with it, and the whole range moves the placed
+tile by about 2,100 instances: 35,826 at 8 and 33,754 at 4. At 4 every
+bifurcation and its reversals are still reached, so throughput and training
+are unchanged. A steering map outside that set is replaced by the identity.
+The tile is about 30% over the first estimate at every value, so the planned
+size is corrected to about 33,800 placed instances. The lane receivers and the
+consensus arbiter account for most of the difference.
+
 Throughput
 ~~~~~~~~~~
 

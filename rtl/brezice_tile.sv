@@ -1,7 +1,7 @@
 module brezice_tile
   import brezice_pkg::*;
 #(
-  parameter int STEER_SOURCES = 8
+  parameter int STEER_SOURCES = 4
 ) (
   input  logic         pclk,
   input  logic         prst_n,
