@@ -60,7 +60,7 @@ mode, in ps. Area is the standard-cell area without taps.
      -
    * - `tile_route_1 <tile_route_1.rst>`_
      - tile
-     - uncommitted RTL
+     - RTL between 0ce93a3 and ee572f0, STEER_SOURCES 8
      - detailed route, stopped after its first pass
      - -4.8
      - -12.7
@@ -68,3 +68,43 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 82,042 after the first pass
      - 5,774 with taps
+   * - `cluster_mutants_2 <cluster_mutants_2.rst>`_
+     - cluster
+     - 5d97676
+     - mutants, 29 of 30 and 16 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `tile_mutants_1 <tile_mutants_1.rst>`_
+     - tile
+     - ee572f0
+     - mutants, 23 of 30 and 12 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `sizing <sizing.rst>`_
+     - tile
+     - 5d97676
+     - detailed placement at STEER_SOURCES 8 and 4
+     - +0.7 and +2.7
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 5,245 and 4,995 with taps
+   * - `tile_place_2 <tile_place_2.rst>`_
+     - tile
+     - f317ab8
+     - detailed placement, STEER_SOURCES 4, from a fresh checkout
+     - +2.7
+     - 0
+     - -5.2
+     - not routed
+     - not routed
+     - 4,995 with taps
