@@ -273,18 +273,27 @@ tile-function:
 cluster-function:
 	$(call signoff,signoff/brezice_cluster.toml,$(CI)/cluster_function,--only lock$(comma)design$(comma)bench)
 
+tile-mutants:
+	$(call signoff,signoff/brezice_tile.toml,$(CI)/tile_mutants,--only mutants)
+
+cluster-mutants:
+	$(call signoff,signoff/brezice_cluster.toml,$(CI)/cluster_mutants,--only mutants)
+
 # continuous integration
-# Two jobs run at a time, of at most four threads each. Placement sets the
-# time, so it runs in a make of its own beside the function checks, and the
-# checks on the placed tile follow.
+# Three jobs run at a time, of at most four threads each. Placement and the
+# mutant draws set the time, so each runs in a make of its own beside the
+# function checks, and the checks on the placed tile follow.
 ci_side := tile-function cluster-function cluster-early xcheck-tile xcheck-cluster
+ci_mutants := tile-mutants cluster-mutants
 ci_placed := flow-check tile-report tile-place-figures tile-ir tile-early
 
 ci:
 	@$(MAKE) --no-print-directory -j 2 $(TILE)/1_synth.v $(CLUSTER)/1_synth.v
 	@$(MAKE) --no-print-directory $(TILE)/3_place.odb & placement=$$!; \
+	  $(MAKE) --no-print-directory $(ci_mutants) & mutants=$$!; \
 	  $(MAKE) --no-print-directory $(ci_side); side=$$?; \
-	  wait $$placement && test $$side -eq 0
+	  wait $$placement; placed=$$?; wait $$mutants; caught=$$?; \
+	  test $$side -eq 0 && test $$placed -eq 0 && test $$caught -eq 0
 	@$(MAKE) --no-print-directory -j 2 $(ci_placed)
 
 # pictures

@@ -14,10 +14,10 @@
   "inc": [],
   "clocks": [
     {"port": "pclk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "tclk0", "period_ns": null, "target_ns": 10.0},
-    {"port": "tclk1", "period_ns": null, "target_ns": 10.0},
-    {"port": "tclk2", "period_ns": null, "target_ns": 10.0},
-    {"port": "tclk3", "period_ns": null, "target_ns": 10.0}
+    {"port": "tclk0", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk1", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk2", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk3", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "prst_n", "active": "low", "sync": true},
   "bench": {
@@ -25,7 +25,7 @@
     "files": ["model/brezice_model_pkg.sv", "model/pipe_phy.sv", "model/link_partner.sv", "tb/brezice_tile_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=x4", "+test=x2", "+test=reversed", "+test=width", "+test=speed", "+test=gen12", "+test=disabled", "+test=reset"]
+    "plusargs": ["+test=workload", "+test=x4", "+test=x2", "+test=reversed", "+test=width", "+test=speed", "+test=gen12", "+test=disabled", "+test=reset", "+test=clocks"]
   },
   "spec": "doc/plan.rst",
   "model": ["model/*.sv"],

@@ -25,7 +25,10 @@ module brezice_tile_tb;
 
   // dut ports
   logic          pclk = 1'b0;
+  logic          pclk_run = 1'b1;
   logic          prst_n = 1'b0;
+  logic [3:0]    tclk = '0;
+  logic          test_mode = 1'b0;
   logic [15:0]   scan_out;
   logic [255:0]  pipe_rx_data;
   logic [15:0]   pipe_rx_sync;
@@ -72,11 +75,11 @@ module brezice_tile_tb;
   brezice_tile dut (
     .pclk             (pclk),
     .prst_n           (prst_n),
-    .tclk0            (1'b0),
-    .tclk1            (1'b0),
-    .tclk2            (1'b0),
-    .tclk3            (1'b0),
-    .test_mode        (1'b0),
+    .tclk0            (tclk[0]),
+    .tclk1            (tclk[1]),
+    .tclk2            (tclk[2]),
+    .tclk3            (tclk[3]),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .scan_in          (16'h0),
     .scan_out         (scan_out),
@@ -248,7 +251,7 @@ module brezice_tile_tb;
     verbose = $test$plusargs("verbose");
   end
 
-  always #(period_ns / 2.0) pclk = ~pclk;
+  always #(period_ns / 2.0) if (pclk_run) pclk = ~pclk;
 
   int tick_count = 0;
 
@@ -433,6 +436,8 @@ module brezice_tile_tb;
   longint    events_down [4];
   int        event_skew_age [4];
   int        valid_gap [4];
+  logic [2:0] pace_rate [4];
+  int        pace_lane [4];
   int        frame_words [4];
   logic      frame_started [4];
   logic      rate_reached [4];
@@ -440,6 +445,7 @@ module brezice_tile_tb;
   int        equalizations [4];
   longint    last_equalization [4];
   int        os_req_age [4];
+  logic      os_req_due [4];
   int        pending_mismatch_age = 0;
   int        bif_mismatch_age = 0;
   longint    target_rate_changed = 0;
@@ -447,6 +453,11 @@ module brezice_tile_tb;
   logic      polling_counting [4];
   int        polling_first [4];
   logic [7:0] eios_seen [4];
+  int        stint [4];
+  int        stint_seen [4][8];
+  int        state_seen [4][8];
+  int        ts_run [4];
+  int        eieos_stint [4];
   int        rx_latency_max = 0;
 
   // holds and timeouts
@@ -527,6 +538,11 @@ module brezice_tile_tb;
     end
   endtask
 
+  // 588 data slots at gen1/2, 369 blocks of four at gen3+
+  function automatic int skp_due_slots(input int k);
+    return gen12_link(k) ? 588 : 369 * 4;
+  endfunction
+
   task automatic ll_handshake(input longint stamp);
     int blocks;
     for (int k = 0; k < 4; k++) begin
@@ -537,10 +553,21 @@ module brezice_tile_tb;
         slots_since_set[k] = 0;
         set_seen[k] = 1'b0;
         os_req_age[k] = 0;
+        os_req_due[k] = 1'b0;
         continue;
       end
       if (acked[k] && !ll_tx_os_req[k])
         acked[k] = 1'b0;
+
+      // skp request timing
+      if (os_req_due[k] && !ll_tx_os_req[k])
+        fail($sformatf("link %0d: ll_tx_os_req low in the cycle after data slot %0d, the SKP due point", k,
+                       slots_since_set[k]));
+      os_req_due[k] = 1'b0;
+      if (ll_tx_os_req[k] && !acked[k] && slots_since_set[k] < skp_due_slots(k))
+        fail($sformatf("link %0d: ll_tx_os_req high after %0d data slots, before the SKP due point", k,
+                       slots_since_set[k]));
+
       if (acked[k]) begin
         os_req_age[k]++;
         if (os_req_age[k] == 16)
@@ -564,6 +591,8 @@ module brezice_tile_tb;
         end
         slot_count[k]++;
         slots_since_set[k]++;
+        if (slots_since_set[k] == skp_due_slots(k))
+          os_req_due[k] = 1'b1;
       end
     end
   endtask
@@ -855,6 +884,9 @@ module brezice_tile_tb;
         fail($sformatf("link %0d: sts_ltssm_state %0d is no state code", k, state));
       if (!(trained_width(k) inside {0, 1, 2, 4, 8}))
         fail($sformatf("link %0d: sts_link_width %0d", k, trained_width(k)));
+      if (state <= S_POLL_CONFIG && state_age[k] > 4 && trained_width(k) != 0)
+        fail($sformatf("link %0d: sts_link_width %0d in state %0d, before Configuration", k, trained_width(k),
+                       state));
       if (ll_link_up[k] != (state == S_L0))
         fail($sformatf("link %0d: ll_link_up %0b with state %0d", k, ll_link_up[k], state));
       if (ll_link_rate[3*k +: 3] != sts_link_rate[3*k +: 3])
@@ -981,18 +1013,20 @@ module brezice_tile_tb;
     rate_seen = pipe_rate;
   endtask
 
-  // tile transmit pacing in L0
+  // transmit pacing outside electrical idle
   task automatic check_pacing();
     int lane;
     logic [2:0] rate;
     for (int k = 0; k < links_used(); k++) begin
-      if (link_state(k) != S_L0 || state_age[k] < 8 || !expect_valid[k]) begin
+      lane = position_lane(k, expect_reversed[k] ? force_width() - 1 : 0);
+      rate = pipe_rate[3*lane +: 3];
+      if (pipe_tx_elecidle[lane] || rate != pace_rate[k] || lane != pace_lane[k]) begin
         valid_gap[k] = -1;
         frame_started[k] = 1'b0;
+        pace_rate[k] = rate;
+        pace_lane[k] = lane;
         continue;
       end
-      rate = sts_link_rate[3*k +: 3];
-      lane = position_lane(k, expect_reversed[k] ? force_width() - 1 : 0);
       if (!pipe_tx_valid[lane]) begin
         if (valid_gap[k] >= 0)
           valid_gap[k]++;
@@ -1070,6 +1104,45 @@ module brezice_tile_tb;
     end
   endtask
 
+  // eieos period in gen3+ recovery
+  // A word on pipe_tx is judged by the state four cycles earlier, when its command was issued.
+  task automatic check_eieos(input longint stamp);
+    int lane;
+    int now;
+    int then;
+    int state;
+    logic [31:0] word;
+    now = int'(stamp % 8);
+    then = int'((stamp + 4) % 8);
+    for (int k = 0; k < 4; k++) begin
+      if (link_state(k) != state_seen[k][int'((stamp + 7) % 8)])
+        stint[k]++;
+      state_seen[k][now] = link_state(k);
+      stint_seen[k][now] = stint[k];
+      if (k >= links_used())
+        continue;
+      state = state_seen[k][then];
+      lane = position_lane(k, expect_reversed[k] ? force_width() - 1 : 0);
+      if (!(state inside {S_RCVRLOCK, S_EQUALIZATION}) || pipe_rate[3*lane +: 3] < GEN3 || pipe_tx_elecidle[lane]) begin
+        ts_run[k] = -1;
+        continue;
+      end
+      if (!pipe_tx_valid[lane] || pipe_tx_sync[2*lane +: 2] != SYNC_OS)
+        continue;
+      word = pipe_tx_data[32*lane +: 32];
+      if (word == 32'hFF00FF00) begin
+        if (ts_run[k] >= 0 && eieos_stint[k] == stint_seen[k][then] && ts_run[k] != 32)
+          fail($sformatf("link %0d: EIEOS after %0d TS in state %0d, expected one every 32", k, ts_run[k], state));
+        ts_run[k] = 0;
+        eieos_stint[k] = stint_seen[k][then];
+      end else if (ts_run[k] >= 0 && word[7:0] inside {TS1_G3, TS2_G3}) begin
+        ts_run[k]++;
+        if (ts_run[k] == 33)
+          fail($sformatf("link %0d: 33 TS in state %0d since the last EIEOS, expected one every 32", k, state));
+      end
+    end
+  endtask
+
   task automatic check_bifurcation_change();
     int w;
     int lane;
@@ -1124,6 +1197,7 @@ module brezice_tile_tb;
       ll_handshake(stamp);
       check_partner_reports(stamp, 1'b0);
       check_tile_sets(stamp);
+      check_eieos(stamp);
       check_bifurcation_change();
       record_pipe_rx(stamp);
       check_ll_rx(stamp);
@@ -1523,6 +1597,60 @@ module brezice_tile_tb;
     hold_l0 = 4'hF;
     traffic(6000);
     hold_l0 = 4'h0;
+
+    // link 3 to gen3, then to x1
+    @(posedge pclk);
+    cfg_target_rate[11:9] <= GEN3;
+    target_rate_changed = cycle;
+    wait_state(3, S_RCVRLOCK, 200);
+    expect_link(3);
+    wait_l0(3, 30000);
+    @(posedge pclk);
+    cfg_target_width[15:12] <= 4'd1;
+    pulse_retrain(3);
+    wait_state(3, S_RCVRLOCK, 100);
+    expect_link(3);
+    wait_state(3, S_LW_START, 20000);
+    wait_l0(3, 20000);
+
+    @(posedge pclk);
+    cfg_hot_reset[2] <= 1'b1;
+    wait_state(2, S_HOT_RESET, 20000);
+    cfg_hot_reset[2] <= 1'b0;
+    wait_l0(2, 40000);
+    hold_l0 = 4'hF;
+    traffic(1000);
+    hold_l0 = 4'h0;
+
+    // reset with every link up
+    // The map written during the reset names lane 2 twice and lane 3 never, and is replaced by the identity.
+    @(posedge pclk);
+    prst_n <= 1'b0;
+    cfg_valid <= 1'b0;
+    steer = {3'd7, 3'd6, 3'd5, 3'd4, 3'd2, 3'd2, 3'd1, 3'd0};
+    cfg_steer <= steer;
+    wait_cycles(40);
+    prst_n <= 1'b1;
+    wait_cycles(200);
+    steer_force = steer;
+    set_partner(0, 2, GEN5, 1'b0, steer, 2'd2);
+    set_partner(1, 2, GEN5, 1'b1, steer, 2'd2);
+    set_partner(2, 2, GEN3, 1'b0, steer, 2'd2);
+    set_partner(3, 1, GEN5, 1'b0, steer, 2'd2);
+    // lane 5 stays silent until polling drops it
+    partner_mute[2] = 8'b0000_0010;
+    apply_wiring();
+    for (int j = 0; j < 4; j++)
+      restart_partner(j);
+    @(posedge pclk);
+    cfg_valid <= 1'b1;
+    for (int k = 0; k < 4; k++)
+      expect_link(k);
+    for (int k = 0; k < 4; k++)
+      wait_l0(k, 60000);
+    hold_l0 = 4'hF;
+    traffic(2000);
+    hold_l0 = 4'h0;
   endtask
 
   task automatic run_reversed();
@@ -1656,6 +1784,15 @@ module brezice_tile_tb;
     if (equalizations[0] != 2)
       fail($sformatf("link 0: %0d equalizations after a Hot Reset, expected 2", equalizations[0]));
     traffic(2000);
+
+    // silent partner lane in recovery
+    pulse_retrain(0);
+    wait_state(0, S_RCVRLOCK, 100);
+    partner_mute[0] = 8'h80;
+    wait_cycles(600);
+    partner_mute[0] = 8'h00;
+    wait_l0(0, 20000);
+    traffic(1000);
   endtask
 
   task automatic run_gen12();
@@ -1799,6 +1936,114 @@ module brezice_tile_tb;
     traffic(3000);
   endtask
 
+  // outputs of phase group g: lanes and slots 2g and 2g+1, link g
+  function automatic logic [63:0] group_outputs(input int g);
+    logic [63:0] value;
+    value = '0;
+    for (int i = 0; i < 2; i++) begin
+      value[4*i +: 4] = {pipe_tx_elecidle[2*g+i], pipe_tx_valid[2*g+i], pipe_eq_req[2*g+i], ll_rx_valid[2*g+i]};
+      value[8+3*i +: 3] = pipe_rate[3*(2*g+i) +: 3];
+    end
+    value[14 +: 6] = {ll_link_up[g], ll_tx_ready[g], ll_tx_os_req[g], evt_link_up[g], evt_link_down[g],
+                      sts_reversed[g]};
+    value[20 +: 3] = ll_link_rate[3*g +: 3];
+    value[23 +: 5] = sts_ltssm_state[5*g +: 5];
+    value[28 +: 4] = sts_link_width[4*g +: 4];
+    value[32 +: 3] = sts_link_rate[3*g +: 3];
+    return value;
+  endfunction
+
+  // elecidle high on both lanes, all else low
+  localparam logic [63:0] GROUP_RESET = 64'h88;
+
+  task automatic pulse_test_clock(input int g, input int pulses);
+    realtime lead;
+    lead = 2.5 * g;
+    if (g > 0)
+      #(lead);
+    repeat (pulses) begin
+      tclk[g] = 1'b1;
+      #5.0;
+      tclk[g] = 1'b0;
+      #5.0;
+    end
+    #(10.0 - lead);
+  endtask
+
+  task automatic run_clocks();
+    logic [63:0] running [4];
+    cfg_bifurcation = 2'd2;
+    bif_force = 2'd2;
+    cfg_target_rate = {4{GEN2}};
+    for (int j = 0; j < 4; j++) begin
+      set_partner(j, 2, GEN5, 1'b0, STEER_IDENTITY, 2'd2);
+      partner_phase[j] = phases(9 * j, 5);
+    end
+    apply_wiring();
+    power_up(8);
+    for (int k = 0; k < 4; k++)
+      expect_link(k);
+    for (int k = 0; k < 4; k++)
+      wait_l0(k, 60000);
+    traffic(500);
+    offers_stopped = 1'b1;
+    wait_cycles(16);
+
+    // pclk is stopped high because a group clock left on pclk would then never rise
+    @(posedge pclk);
+    pclk_run = 1'b0;
+    #3.0;
+    test_mode = 1'b1;
+    for (int g = 0; g < 4; g++) begin
+      running[g] = group_outputs(g);
+      if (running[g] == GROUP_RESET || running[g][11:8] == 0)
+        fail($sformatf("group %0d: outputs %09h before the test clocks, expected a link up at gen2", g, running[g]));
+    end
+    prst_n = 1'b0;
+    cfg_valid = 1'b0;
+    #10.0;
+
+    // reset one group at a time
+    for (int g = 0; g < 4; g++) begin
+      pulse_test_clock(g, 4);
+      for (int h = 0; h < 4; h++) begin
+        if (h <= g && group_outputs(h) != GROUP_RESET)
+          fail($sformatf("group %0d: outputs %09h after %0d pulses of tclk%0d, expected the reset values", h,
+                         group_outputs(h), 4, h));
+        if (h > g && group_outputs(h) != running[h])
+          fail($sformatf("group %0d: outputs %09h changed from %09h on tclk%0d alone", h, group_outputs(h),
+                         running[h], g));
+      end
+    end
+    if (sts_bifurcation != 0 || sts_cfg_pending)
+      fail($sformatf("sts_bifurcation %0d sts_cfg_pending %0b after the test clocks", sts_bifurcation,
+                     sts_cfg_pending));
+
+    // back to pclk in reset
+    // The tile was reset without pclk edges, so the bench's reset bookkeeping is set here.
+    #10.0;
+    test_mode = 1'b0;
+    prst_q = 1'b0;
+    reset_done = 1'b1;
+    reset_age = 3;
+    release_age = 0;
+    link_up_q = '0;
+    #3.0;
+    pclk_run = 1'b1;
+    wait_cycles(16);
+    prst_n <= 1'b1;
+    for (int j = 0; j < 4; j++)
+      restart_partner(j);
+    wait_cycles(8);
+    cfg_valid <= 1'b1;
+    offers_stopped = 1'b0;
+    for (int k = 0; k < 4; k++)
+      expect_link(k);
+    for (int k = 0; k < 4; k++)
+      wait_l0(k, 60000);
+    traffic(1000);
+  endtask
+
   // every counter starts from a known value, also where a gate-level run fills variables at random
   initial begin
     defaults();
@@ -1812,11 +2057,14 @@ module brezice_tile_tb;
       slots_since_set[k] = 0;
       set_seen[k] = 1'b0;
       os_req_age[k] = 0;
+      os_req_due[k] = 1'b0;
       equalizations[k] = 0;
       last_equalization[k] = -100;
       eq_acked[k] = '0;
       skp_sets[k] = 0;
       valid_gap[k] = -1;
+      pace_rate[k] = GEN1;
+      pace_lane[k] = -1;
       frame_words[k] = 0;
       frame_started[k] = 1'b0;
       rate_reached[k] = 1'b0;
@@ -1837,6 +2085,13 @@ module brezice_tile_tb;
       events_down[k] = 0;
       event_skew_age[k] = 0;
       polling_ts1[k] = 0;
+      stint[k] = 0;
+      ts_run[k] = -1;
+      eieos_stint[k] = -1;
+      for (int i = 0; i < 8; i++) begin
+        stint_seen[k][i] = 0;
+        state_seen[k][i] = 0;
+      end
       expect_rate[k] = GEN1;
       partner_seen[k] = '0;
     end
@@ -1872,6 +2127,7 @@ module brezice_tile_tb;
       "gen12": run_gen12();
       "disabled": run_disabled();
       "reset": run_reset();
+      "clocks": run_clocks();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_test();
