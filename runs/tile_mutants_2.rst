@@ -1,14 +1,16 @@
 Tile mutants, second draw
 =========================
 
-The same draw as in ``tile_mutants_1`` was run again with ``signoff run
-signoff/brezice_tile.toml --only mutants -j 4`` after the tile bench gained
-a tenth run (``clocks``) and new checks, on the RTL of commit f317ab8 (the
-bench passes at ``STEER_SOURCES`` 8 and 4).
+The same draw as in ``tile_mutants_1`` was run again by ``make ci`` from a
+fresh checkout of commit 19a45a0 (``STEER_SOURCES`` = 4), after the tile
+bench gained a tenth run (``clocks``) and new checks. The bench passes at
+``STEER_SOURCES`` 8 and 4.
 
 ::
 
-   PASS  mutants      2 of 2 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 558 s
+   all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
 .. list-table::
    :header-rows: 1

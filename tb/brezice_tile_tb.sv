@@ -1294,7 +1294,7 @@ module brezice_tile_tb;
     end
   end
 
-  // scenario helpers
+  // scenario tasks
 
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge pclk);
