@@ -108,3 +108,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - not routed
      - not routed
      - 4,995 with taps
+   * - `tile_mutants_2 <tile_mutants_2.rst>`_
+     - tile
+     - 19a45a0
+     - mutants, 28 of 30 and 15 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     -

@@ -38,7 +38,7 @@ routing, GDS, the cluster's layout and the full `signoff` runs are open.
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, corrected in the plan | sizing, f317ab8 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
-| mutants caught, tile bench | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | tile_mutants_2 |
+| mutants caught, tile bench | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | tile_mutants_2, 19a45a0 |
 | routed timing, IR at the workload, DRC, LVS, cluster clock trunk | see the specification | not measured yet | |
 
 ## Using it
