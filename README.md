@@ -50,7 +50,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (34 min 22 s from a fresh clone at 19a45a0) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make cluster-synth`, `make cluster-floorplan` | the cluster top with the tiles as black boxes |
 | `make tile-route` and the stages in `flow/backend.mk` | clock tree, repair, routing, finish and views of the tile |
