@@ -459,8 +459,16 @@ module brezice_cluster_tb;
     hresetn = 1'b0;
   end
 
+  // hold the units' invariant assertions off for the first ten pclk cycles.
+  // prst_n reaches them only through the top's synchronizer and the tile's
+  // reset registers, so until then they check the power-up state.
   task automatic power_on_reset();
+    $assertoff(0, dut);
     fork
+      begin
+        pclk_cycles(10);
+        $asserton(0, dut);
+      end
       begin
         pclk_cycles(24);
         #0.13 prst_n = 1'b1;
