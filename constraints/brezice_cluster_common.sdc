@@ -86,11 +86,19 @@ proc bound_crossings {} {
 # group holds only hclk flops ends on an hclk latch once the segments are
 # stitched, and that hop is bounded to three pclk periods in place of the
 # crossing's one.
+#
+# Flat timing reads through the tile pins to the first scan flops, so there
+# the hops are named through the pins rather than ending on them.
 proc idle_scan_hops {} {
-  set_multicycle_path -setup 3 -from [get_clocks pclk] -to [get_pins {u_tile*/scan_in*}]
-  set_multicycle_path -hold 2 -from [get_clocks pclk] -to [get_pins {u_tile*/scan_in*}]
+  set hops [get_pins {u_tile*/scan_in*}]
+  set ends [list -to $hops]
+  if {[get_property [get_cells {u_tile[0]}] is_hierarchical]} {
+    set ends [list -through $hops]
+  }
+  set_multicycle_path -setup 3 -from [get_clocks pclk] {*}$ends
+  set_multicycle_path -hold 2 -from [get_clocks pclk] {*}$ends
   if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
-    set_max_delay 3000 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_tile*/scan_in*}]
+    set_max_delay 3000 -ignore_clock_latency -from [get_clocks hclk] {*}$ends
   }
 }
 

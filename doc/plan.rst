@@ -826,6 +826,12 @@ late on those branches add 2 x 9 = 18 ps. The tile keeps 60 ps of skew with
 derates, and the cluster then has 60 + 10 + 18 = 88 ps against 100 ps. Each of
 the four group trees in the tile is balanced from the tile's centre.
 
+Skew is therefore measured as the latest late arrival at one register less
+the earliest early arrival at another, less the difference between late and
+early arrival at the last pin that their clock paths share, which is common
+path pessimism removal. Within a tile the shared path ends at the tile's
+``pclk`` pin. Insertion is the latest late arrival at any register.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -61,13 +61,14 @@ $(TILE)/5_2_route.odb: $(STAMPS)/tile_route
 # timing repair on the routed tile
 # Setup and hold are repaired on extracted parasitics, and only the nets of
 # added, resized or moved cells are routed again.
+TILE_ECO_THREADS ?= 8
 tile-eco: $(TILE)/5_3_eco.odb
 
 $(STAMPS)/tile_eco: FORCE $(TILE)/5_2_route.odb flow/tile/5_3_eco.tcl $(common) $(TILE_SDC) $(constraints)
-	$(call stamp,$^,TILE_SDC HOLD_MARGIN)
+	$(call stamp,$^,TILE_SDC HOLD_MARGIN TILE_ECO_THREADS)
 
 $(TILE)/5_3_eco.odb: $(STAMPS)/tile_eco
-	$(call openroad,$(TILE),flow/tile/5_3_eco.tcl,5_3_eco,$(TILE_SDC),HOLD_MARGIN=$(HOLD_MARGIN))
+	$(call openroad,$(TILE),flow/tile/5_3_eco.tcl,5_3_eco,$(TILE_SDC),HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_THREADS=$(TILE_ECO_THREADS))
 	@grep -E '^(before|after|eco):' $(TILE)/logs/5_3_eco.log
 
 # fill, final database, abstract, netlist and parasitics

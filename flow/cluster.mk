@@ -1,4 +1,4 @@
-.PHONY: cluster-floorplan cluster-place cluster-cases cluster-cts cluster-grt cluster-route cluster-final \
+.PHONY: cluster-floorplan cluster-place cluster-cases cluster-cts cluster-grt cluster-route cluster-eco cluster-final \
   cluster-gds cluster-picture
 
 # tile views
@@ -148,11 +148,33 @@ $(CLUSTER)/5_2_route.odb: $(STAMPS)/cluster_route
 # fill, final database, netlist and parasitics
 cluster-final: $(CLUSTER)/6_final.odb
 
-$(STAMPS)/cluster_final: FORCE $(CLUSTER)/5_2_route.odb flow/cluster/6_finish.tcl $(common)
-	$(call stamp,$^)
+# repair on the routed cluster
+# Slew, setup and hold are repaired on extracted parasitics, the nets of
+# added, resized or moved cells get new guides, and the router finishes them
+# together with whatever the route itself left.
+#
+# Its hold margin is wider than the flow's, since the tile's own repair put a
+# buffer on its pclk port after the views that the cluster was built on.
+CLUSTER_ECO ?= 1
+CLUSTER_ECO_HOLD_MARGIN ?= 10
+cluster-eco: $(CLUSTER)/5_3_eco.odb
+
+$(STAMPS)/cluster_eco: FORCE $(CLUSTER)/5_2_route.odb flow/cluster/5_3_eco.tcl $(cluster_common) $(common) \
+    $(CLUSTER_SDC) $(cluster_constraints)
+	$(call stamp,$^ $(tile_views),CLUSTER_SDC CLUSTER_ECO_HOLD_MARGIN CLUSTER_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
+
+$(CLUSTER)/5_3_eco.odb: $(STAMPS)/cluster_eco
+	$(call openroad,$(CLUSTER),flow/cluster/5_3_eco.tcl,5_3_eco,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_ECO_HOLD_MARGIN) \
+	  ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) ROUTE_THREADS=$(CLUSTER_ROUTE_THREADS))
+	@grep -E '^(before|after|eco):' $(CLUSTER)/logs/5_3_eco.log
+
+cluster_routed := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_3_eco.odb,$(CLUSTER)/5_2_route.odb)
+
+$(STAMPS)/cluster_final: FORCE $(cluster_routed) flow/cluster/6_finish.tcl $(common)
+	$(call stamp,$^,CLUSTER_ECO)
 
 $(CLUSTER)/6_final.odb: $(STAMPS)/cluster_final
-	$(call openroad,$(CLUSTER),flow/cluster/6_finish.tcl,6_finish,,$(cluster_env))
+	$(call openroad,$(CLUSTER),flow/cluster/6_finish.tcl,6_finish,,$(cluster_env) ROUTED_DB=$(cluster_routed))
 
 $(CLUSTER)/6_final.def $(CLUSTER)/6_final.v $(CLUSTER)/6_final.spef: $(CLUSTER)/6_final.odb
 

@@ -50,8 +50,8 @@ $(MEASURE)/ir_shift_cluster.txt: $(MEASURE)/ir_shift_tile.txt $(CLUSTER)/6_final
 # bad inputs
 # Each case must make its script fail with the named finding. A crash or a
 # missing file does not count as the expected failure.
-measure-cases: $(foreach case,flat_tight_pclk spef_every_other_net tile_all_slvt ir_shift_sparse_straps \
-  ir_shift_one_bump,$(MEASURE)/cases/$(case).txt)
+measure-cases: $(foreach case,flat_tight_pclk flat_slow_tile_branch spef_every_other_net tile_all_slvt \
+  ir_shift_sparse_straps ir_shift_one_bump,$(MEASURE)/cases/$(case).txt)
 
 $(MEASURE)/cases/flat_tight_pclk.txt: tests/cases/flat_tight_pclk.sdc scripts/flat_timing.tcl $(flat_inputs) \
     $(constraints) $(gate_liberty)
@@ -60,6 +60,14 @@ $(MEASURE)/cases/flat_tight_pclk.txt: tests/cases/flat_tight_pclk.sdc scripts/fl
 	  $(STA) scripts/flat_timing.tcl > $@.log 2>&1; \
 	  test $$? -eq 1 && grep -q '^flat_timing: FAIL setup slack in func' $@.log && grep '^flat_timing: FAIL' $@.log > $@
 	@echo "case flat_tight_pclk: $$(head -1 $@)"
+
+$(MEASURE)/cases/flat_slow_tile_branch.txt: tests/cases/flat_slow_tile_branch.sdc scripts/flat_timing.tcl \
+    $(flat_inputs) $(constraints) $(gate_liberty)
+	@mkdir -p $(@D)
+	@$(flat_files) CORNER=slow MODES=func SDC_FUNC=$< REPORT_DIR=$(@D)/flat_slow_tile_branch \
+	  $(STA) scripts/flat_timing.tcl > $@.log 2>&1; \
+	  test $$? -eq 1 && grep -q '^flat_timing: FAIL flat_pclk_skew_ps' $@.log && grep '^flat_timing: FAIL' $@.log > $@
+	@echo "case flat_slow_tile_branch: $$(head -1 $@)"
 
 $(MEASURE)/cases/spef_every_other_net.txt: tests/cases/spef_every_other_net.awk scripts/flat_timing.tcl \
     $(flat_inputs) $(gate_liberty)

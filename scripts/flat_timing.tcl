@@ -184,10 +184,15 @@ foreach mode $modes {
 
   # pclk insertion and skew
   # Arrivals at the register clock pins carry the mode's derates, late for the
-  # latest and early for the earliest. A tile's figures count from its pclk pin,
-  # as in the tile's own measurement, so the derates on the cluster's trunk stay
-  # out of them. The pin is hierarchical and has no arrival of its own, so it is
-  # read at the first cell that it feeds inside the tile.
+  # latest and early for the earliest. Skew between two registers leaves out
+  # the derates on the clock path that they share, as common path pessimism
+  # removal does, and as the skew budgets count them: the credit is the late
+  # less the early arrival at the last pin that both paths pass. Registers are
+  # grouped where their path leaves the cluster's trunk, at a tile's pclk pin
+  # or at one of the top's pclk muxes, and each group gets the credit of its
+  # trunk path alone. A tile's own figures count from its pclk pin, as in the
+  # tile's own measurement. The pin is hierarchical and has no arrival of its
+  # own, so it is read at the first cell that it feeds inside the tile.
   if {$mode eq "func" && $corner eq "slow"} {
     array set limit {
       flat_pclk_insertion_ps 595
@@ -198,6 +203,7 @@ foreach mode $modes {
     set latest {}
     set earliest {}
     set unreached {}
+    set top_registers {}
     foreach pin [get_pins [all_registers -clock pclk -clock_pins]] {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
@@ -208,6 +214,7 @@ foreach mode $modes {
       set tile [lindex [split [get_full_name $pin] /] 0]
       if {$tile ni $tiles} {
         set tile cluster
+        dict set top_registers [get_full_name $pin] [list $late $early]
       }
       foreach key [list all $tile] {
         if {![dict exists $latest $key] || $late > [dict get $latest $key]} {
@@ -218,14 +225,150 @@ foreach mode $modes {
         }
       }
     }
-
     if {[llength $unreached] > 0} {
       fail "no pclk arrival at [llength $unreached] register clock pins, such as [lindex $unreached 0]"
     }
+
+    # rising pclk at a clock network pin, on the clock's own paths alone
+    proc pclk_arrival {pin side} {
+      set arrival ""
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ pclk \^} [$path tag]] && ($arrival eq ""
+            || ($side eq "max" && [$path arrival] > $arrival) || ($side eq "min" && [$path arrival] < $arrival))} {
+          set arrival [$path arrival]
+        }
+      }
+      $paths finish
+      if {$arrival eq ""} {
+        return ""
+      }
+      return [expr {$arrival * 1e12}]
+    }
+
+    # trunk paths
+    # From a pin of the top back to the pclk port, through each driver and the
+    # input of its cell that carries pclk. The list runs from the port.
+    proc trunk_path {pin} {
+      set path {}
+      while {1} {
+        set driver ""
+        foreach net [get_nets -quiet -of_objects $pin] {
+          foreach other [get_pins -quiet -of_objects $net] {
+            if {![get_property $other is_hierarchical] && [get_property $other direction] eq "output"} {
+              set driver $other
+            }
+          }
+        }
+        if {$driver eq ""} {
+          return [lreverse $path]
+        }
+        set input ""
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          if {[pclk_arrival $candidate max] ne ""} {
+            set input $candidate
+          }
+        }
+        if {$input eq ""} {
+          fail "the pclk trunk ends at [get_full_name $driver] without a clocked input"
+          return {}
+        }
+        lappend path [get_full_name $driver] [get_full_name $input]
+        set pin $input
+      }
+    }
+
+    # groups
+    # The top's registers are found from each of its pclk muxes forward through
+    # buffers and clock gates.
+    set groups {}
+    foreach tile $tiles {
+      dict set groups $tile [list [trunk_path [get_pins $tile/pclk]] [dict get $latest $tile] [dict get $earliest $tile]]
+    }
+    foreach mux [get_cells -quiet *u_pclk_mux*] {
+      if {[get_property $mux is_hierarchical] || ![string match AO22* [get_property $mux ref_name]]} {
+        continue
+      }
+      set output [get_pins -of_objects $mux -filter "direction == output"]
+      set frontier [list $output]
+      set seen {}
+      set late ""
+      set early ""
+      while {[llength $frontier] > 0} {
+        set next {}
+        foreach pin $frontier {
+          foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set name [get_full_name $load]
+            if {[dict exists $seen $name]} {
+              continue
+            }
+            dict set seen $name 1
+            if {[dict exists $top_registers $name]} {
+              lassign [dict get $top_registers $name] register_late register_early
+              if {$late eq "" || $register_late > $late} {
+                set late $register_late
+              }
+              if {$early eq "" || $register_early < $early} {
+                set early $register_early
+              }
+              dict unset top_registers $name
+            } else {
+              foreach output_pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+                lappend next $output_pin
+              }
+            }
+          }
+        }
+        set frontier $next
+      }
+      if {$late ne ""} {
+        set path [trunk_path $output]
+        dict set groups [get_full_name $mux] [list $path $late $early]
+      }
+    }
+    if {[dict size $top_registers] > 0} {
+      fail "[dict size $top_registers] top registers on pclk lie behind no pclk mux, such as [lindex [dict keys $top_registers] 0]"
+    }
+
+    # skew over every pair of groups, a group with itself included
+    set skew ""
+    set skew_pair ""
+    dict for {first first_data} $groups {
+      lassign $first_data first_path first_late
+      dict for {second second_data} $groups {
+        lassign $second_data second_path - second_early
+        set common ""
+        foreach one $first_path other $second_path {
+          if {$one ne $other || $one eq ""} {
+            break
+          }
+          set common $one
+        }
+        set credit 0.0
+        if {$common ne ""} {
+          set late [pclk_arrival [get_pins $common] max]
+          set early [pclk_arrival [get_pins $common] min]
+          if {$late eq "" || $early eq ""} {
+            fail "no pclk arrival at the trunk pin $common"
+          } else {
+            set credit [expr {$late - $early}]
+          }
+        }
+        set value [expr {$first_late - $second_early - $credit}]
+        if {$skew eq "" || $value > $skew} {
+          set skew $value
+          set skew_pair [format "%s late %.1f, %s early %.1f, shared to %s with %.1f ps of credit" \
+            $first $first_late $second $second_early [expr {$common eq "" ? "the port" : $common}] $credit]
+        }
+      }
+    }
+    puts "flat_timing: pclk skew between $skew_pair"
+
     set figures {}
-    if {[dict exists $latest all]} {
+    if {[dict exists $latest all] && $skew ne ""} {
       lappend figures flat_pclk_insertion_ps [dict get $latest all] flat_pclk_insertion_ps
-      lappend figures flat_pclk_skew_ps [expr {[dict get $latest all] - [dict get $earliest all]}] flat_pclk_skew_ps
+      lappend figures flat_pclk_skew_ps $skew flat_pclk_skew_ps
     } else {
       fail "pclk reaches no register"
     }

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/cluster/views.tcl
+source flow/cluster/clock_arrival.tcl
 
 set design_dir $::env(DESIGN_DIR)
 read_db $design_dir/4_1_cts.odb
@@ -12,21 +13,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_cell BUFx4_ASAP7_75t_L
-
-# arrival of the rising edge of a clock at a pin, late or early
-proc clock_arrival {pin clock {corner slow} {side max}} {
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ $corner \\S+ $clock \\^" [$path tag]] && ($arrival eq ""
-        || ($side eq "max" && [$path arrival] > $arrival) || ($side eq "min" && [$path arrival] < $arrival))} {
-      set arrival [$path arrival]
-    }
-  }
-  $paths finish
-  return $arrival
-}
 
 # midway between the early and the late arrival, as the port budgets count it
 proc clock_middle {pin clock corner} {

@@ -1,7 +1,7 @@
 source flow/common/platform.tcl
 
 set design_dir $::env(DESIGN_DIR)
-read_db $design_dir/5_2_route.odb
+read_db $::env(ROUTED_DB)
 source flow/common/supplies.tcl
 
 # fill

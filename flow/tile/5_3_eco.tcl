@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
+source flow/common/eco.tcl
 
 set design_dir $::env(DESIGN_DIR)
 read_db $design_dir/5_2_route.odb
@@ -15,23 +16,31 @@ set block [ord::get_db_block]
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $design_dir/5_3_eco_before.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-foreach corner {slow fast} {
-  puts [format "before: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-
-# cells as routed
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+eco_extract $design_dir/5_3_eco_before.spef before
+set before [eco_cells $block]
 
 global_route -start_incremental
+
+# clock mux drivers
+# The four BUFx16f drivers sat in the top three rows, above the last VSS strap
+# on M6, where the M5 straps alone fed them and VSS dropped 0.414%. They move
+# down onto the rows beside that strap, which also shortens their wires to
+# the tree roots below.
+set last_strap_y 0
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+      set last_strap_y [expr {max($last_strap_y, ([$box yMin] + [$box yMax]) / 2)}]
+    }
+  }
+}
+foreach driver [$block getInsts] {
+  if {[string match clock_mux_driver_* [$driver getName]]} {
+    lassign [$driver getLocation] x y
+    $driver setLocation $x $last_strap_y
+    puts "eco: [$driver getName] from y [expr {$y / 1000.0}] to [expr {$last_strap_y / 1000.0}] um"
+  }
+}
 
 # port buffers
 # Every input that switches must meet a buffer first. Hold buffers serve most
@@ -78,72 +87,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # repair
-# Slew first, at the limit less 10%, since the crossbar's select nets read
-# up to 378 ps at the slow corner after extraction.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
-unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
-set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
-
-# Cells that the repair left alone are locked while new and resized cells
-# legalize, so that their wires stay as routed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-connect_supplies
-
-set changed_nets {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed_nets] {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed cells added, resized or moved, [dict size $changed_nets] nets to route again"
+# The crossbar's select nets read up to 378 ps of slew after extraction.
+eco_repair $::env(HOLD_MARGIN)
+eco_legalize $block $before
 global_route -end_incremental
 
-# detailed route of the touched nets
-set_thread_count 8
-detailed_route -output_drc $design_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-write_db $design_dir/5_3_eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $design_dir/5_3_eco_after.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-foreach corner {slow fast} {
-  puts [format "after: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-report_tns -digits 1
-report_checks -path_delay max -corner slow -digits 1
-report_checks -path_delay min -corner fast -digits 1
-puts "eco: detailed route left $violations violations"
+eco_route $block $design_dir $::env(ROUTE_THREADS) 64

@@ -1,0 +1,95 @@
+# extracted parasitics of the routed database, for both corners
+proc eco_extract {spef label} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  foreach corner {slow fast} {
+    puts [format "%s: %s setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+# master, location and orientation of every cell
+proc eco_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# legalization of new, resized and moved cells
+# The other cells are locked while it runs, so that their wires stay as
+# routed. Returns the nets of the cells that changed.
+proc eco_legalize {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+
+  set changed_nets {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: $changed cells added, resized or moved, [dict size $changed_nets] nets touched"
+  return [dict values $changed_nets]
+}
+
+# repair on extracted parasitics
+# Slew is repaired to the limit less 10%, since extraction reads higher than
+# the global route's estimate. HB1xp67 is freed for hold, as in the flow.
+proc eco_repair {hold_margin} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+  set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+}
+
+# detailed route from the guides
+# Every signal wire goes and the router starts again from the guides, which
+# the untouched nets keep as globally routed. A route that kept the untouched
+# nets' wires stood at 506,991 violations after 30% of its first pass on the
+# tile, and at 245,280 after 20% on the cluster.
+proc eco_route {block design_dir threads passes} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $design_dir/5_3_eco_placed.odb
+  set_thread_count $threads
+  detailed_route -output_drc $design_dir/reports/5_3_eco_drc.rpt -droute_end_iter $passes -verbose 1
+  set violations [detailed_route_num_drvs]
+  write_db $design_dir/5_3_eco.odb
+
+  eco_extract $design_dir/5_3_eco_after.spef after
+  report_tns -digits 1
+  report_checks -path_delay max -corner slow -digits 1
+  report_checks -path_delay min -corner fast -digits 1
+  puts "eco: detailed route left $violations violations"
+}
