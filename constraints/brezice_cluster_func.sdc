@@ -34,9 +34,12 @@ set_output_delay {*}$outside -clock_fall -min 0 [get_ports scan_out*]
 # reads scan_out only under test, and with scan_en at 0 no scan input reaches
 # a state, as the equivalence check shows. The north-centre ports lie up to
 # 600 um from the chain ends, so they get the hops' three cycles, also where
-# a top segment begins on an hclk register and the crossing bound would apply.
+# a stitched top segment begins on an hclk register and the crossing bound
+# would apply.
 set_multicycle_path -setup 3 -from [get_ports scan_in*]
 set_multicycle_path -hold 2 -from [get_ports scan_in*]
-set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks hclk]
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks hclk]
+}
 set_multicycle_path -setup 3 -to [get_ports scan_out*]
 set_multicycle_path -hold 2 -to [get_ports scan_out*]
