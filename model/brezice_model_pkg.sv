@@ -33,6 +33,8 @@ package brezice_model_pkg;
   localparam logic [7:0] SKP      = 8'h1C;
   localparam logic [7:0] IDL      = 8'h7C;
   localparam logic [7:0] PAD      = 8'hF7;
+  localparam logic [7:0] STP      = 8'hFB;
+  localparam logic [7:0] END      = 8'hFD;
   localparam logic [7:0] TS1_ID   = 8'h4A;
   localparam logic [7:0] TS2_ID   = 8'h45;
   localparam logic [7:0] TS1_G3   = 8'h1E;

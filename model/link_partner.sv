@@ -16,6 +16,8 @@ module link_partner
   input  logic         recover,
   input  logic [1:0]   direct_ctrl,
   input  logic [7:0]   mute,
+  input  logic         framing,
+  input  logic [7:0]   skew,
 
   output logic [255:0] tx_data,
   output logic [15:0]  tx_sync,
@@ -60,6 +62,8 @@ module link_partner
     logic         recover;
     logic [1:0]   direct_ctrl;
     logic [7:0]   mute;
+    logic         framing;
+    logic [7:0]   skew;
     logic [255:0] rx_data;
     logic [15:0]  rx_sync;
     logic [7:0]   rx_valid;
@@ -155,6 +159,8 @@ module link_partner
     logic [22:0] tx_lfsr3 [8];
     logic [15:0] tx_lfsr12 [8];
     logic        lane_idle [8];
+    symbol_t     held [8];
+    logic        holding [8];
 
     logic         rx_in_block [8];
     logic         rx_block_os [8];
@@ -520,6 +526,7 @@ module link_partner
       word_t item;
       logic [31:0] plain;
       logic skp_here;
+      logic frame_here;
       logic [31:0] skp_set;
       if (rate_q >= GEN3) begin
         if (pattern && blocks_since_skp >= int'(skp_interval)) begin
@@ -547,7 +554,14 @@ module link_partner
       end else begin
         skp_here = pattern && words_since_skp >= int'(skp_interval);
         skp_set = g12_short_os(OS_SKP);
+        // a packet boundary, END then STP, in every sixteenth word
+        frame_here = pattern && framing && !skp_here && idle_sent % 16 == 9;
         for (int q = 0; q < 8; q++) begin
+          if (frame_here) begin
+            push_symbol(q, END, 1'b1, 1'b0, pattern);
+            push_symbol(q, STP, 1'b1, 1'b0, pattern);
+            continue;
+          end
           plain = 32'h0;
           if (pattern && lane_on(q)) begin
             serial[q]++;
@@ -806,7 +820,7 @@ module link_partner
 
     function automatic logic queues_empty();
       for (int q = 0; q < 8; q++)
-        if (words[q].size() != 0 || symbols[q].size() != 0)
+        if (words[q].size() != 0 || symbols[q].size() != 0 || holding[q])
           return 1'b0;
       return 1'b1;
     endfunction
@@ -872,6 +886,11 @@ module link_partner
       endcase
     endtask
 
+    function automatic symbol_t filler(input logic idle);
+      filler = '0;
+      filler.idle = idle;
+    endfunction
+
     task automatic transmit_lane(input int q);
       word_t word;
       symbol_t low;
@@ -882,6 +901,7 @@ module link_partner
       if (tx_off || q >= int'(lane_count)) begin
         words[q].delete();
         symbols[q].delete();
+        holding[q] = 1'b0;
         lane_idle[q] = 1'b1;
         tx_elecidle[q] = 1'b1;
         return;
@@ -911,13 +931,26 @@ module link_partner
       end else begin
         for (int guard = 0; guard < 4 && symbols[q].size() < 2 && !tx_off && !going_idle; guard++)
           generate_unit();
-        if (symbols[q].size() < 2) begin
+        if (symbols[q].size() < 2 && !holding[q]) begin
           lane_idle[q] = 1'b1;
           tx_elecidle[q] = 1'b1;
           return;
         end
-        low = symbols[q].pop_front();
-        high = symbols[q].pop_front();
+        if (symbols[q].size() >= 2 && !skew[q]) begin
+          low = symbols[q].pop_front();
+          high = symbols[q].pop_front();
+        end else if (symbols[q].size() >= 2) begin
+          // a late lane runs one symbol behind the others, so its word pairs the symbol held over
+          // from the last word with the next one, and its bursts open and close on a filler
+          high = symbols[q].pop_front();
+          low = holding[q] ? held[q] : filler(high.idle);
+          held[q] = symbols[q].pop_front();
+          holding[q] = !held[q].idle;
+        end else begin
+          low = held[q];
+          high = filler(1'b0);
+          holding[q] = 1'b0;
+        end
         lane_idle[q] = low.idle;
         tx_elecidle[q] = low.idle;
         tx_valid[q] = !low.idle;
@@ -955,6 +988,7 @@ module link_partner
           tx_lfsr12[q] = G12_INIT;
           rx_lfsr12[q] = G12_INIT;
           lane_idle[q] = 1'b1;
+          holding[q] = 1'b0;
         end
         tx_valid = '0;
         tx_elecidle = '1;
@@ -992,6 +1026,8 @@ module link_partner
       model.recover = recover;
       model.direct_ctrl = direct_ctrl;
       model.mute = mute;
+      model.framing = framing;
+      model.skew = skew;
       model.rx_data = rx_data;
       model.rx_sync = rx_sync;
       model.rx_valid = rx_valid;

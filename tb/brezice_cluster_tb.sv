@@ -645,6 +645,8 @@ module brezice_cluster_tb;
         .recover      (1'b0),
         .direct_ctrl  (2'b00),
         .mute         (8'h00),
+        .framing      (1'b0),
+        .skew         (8'h00),
         .tx_data      (far_tx_data[256 * k +: 256]),
         .tx_sync      (far_tx_sync[16 * k +: 16]),
         .tx_valid     (far_tx_valid[8 * k +: 8]),

@@ -138,6 +138,8 @@ module brezice_tile_tb;
   logic [3:0]    partner_recover = '0;
   logic [1:0]    partner_direct [4];
   logic [7:0]    partner_mute [4];
+  logic [3:0]    partner_framing = '0;
+  logic [7:0]    partner_skew [4];
   int            partner_wire [4][8];
 
   logic [7:0]    lane_present = '0;
@@ -186,6 +188,8 @@ module brezice_tile_tb;
       .recover      (partner_recover[j]),
       .direct_ctrl  (partner_direct[j]),
       .mute         (partner_mute[j]),
+      .framing      (partner_framing[j]),
+      .skew         (partner_skew[j]),
       .tx_data      (partner_tx_data[256*j +: 256]),
       .tx_sync      (partner_tx_sync[16*j +: 16]),
       .tx_valid     (partner_tx_valid[8*j +: 8]),
@@ -373,6 +377,7 @@ module brezice_tile_tb;
 
   typedef struct packed {
     logic [31:0] word;
+    logic [1:0]  sync;
     longint      stamp;
     logic        idle;
   } tx_entry_t;
@@ -400,13 +405,49 @@ module brezice_tile_tb;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      ack_legal[k] = ll_tx_os_req[k] && ll_tx_ready[k] && !acked[k]
+      ack_legal[k] = ll_tx_os_req[k] && ll_tx_ready[k] && !acked[k] && !symbols_near(k)
                      && (gen12_link(k) || slot_count[k] % 4 == 2);
       ack_noise[k] = noisy_ack && noise_roll[k] && !ack_legal[k] && !acked[k]
                      && (!ll_tx_os_req[k] || !ll_tx_ready[k] || (!gen12_link(k) && slot_count[k] % 4 != 2));
       ll_tx_os_ack[k] = ack_legal[k] || ack_noise[k];
     end
   end
+
+  // gen1/2 link-layer words of K symbols, sent in a row once every SYMBOL_PERIOD words:
+  // END and COM, two SKP, then SKP and STP. The COM in symbol 1 and the three SKP form a
+  // SKP set that starts in the middle of a word.
+  localparam int SYMBOL_PERIOD = 40;
+  localparam logic [15:0] SYMBOL_WORDS [3] = '{{COM, END}, {SKP, SKP}, {STP, SKP}};
+
+  logic offer_symbols = 1'b0;
+  int   symbol_word [8];
+  int   symbol_offered [8];
+  int   symbol_sets [8];
+  int   symbol_sets_seen [8];
+  int   framing_seen [8];
+
+  // the next word of slot s: 1 to 3 for the K words, 0 for data
+  function automatic int symbol_offer(input int s);
+    int k;
+    k = slot_link(s);
+    if (symbol_word[s] != 0)
+      return symbol_word[s] + 1;
+    if (offer_symbols && k < links_used() && gen12_link(k) && (tx_serial[s] + 1) % SYMBOL_PERIOD == 0)
+      return 1;
+    return 0;
+  endfunction
+
+  // the set that an acknowledge brings must not fall between the K words, so the bench
+  // holds its acknowledge while the last data slot before the set would be one of them
+  function automatic logic symbols_near(input int k);
+    int s;
+    if (k >= links_used())
+      return 1'b0;
+    s = k * force_width();
+    return symbol_offered[s] == 1
+           || (symbol_offered[s] == 0 && symbol_word[s] == 0 && offer_symbols && gen12_link(k)
+               && (tx_serial[s] + 2) % SYMBOL_PERIOD == 0);
+  endfunction
 
   function automatic logic offered_slot(input int s);
     int k;
@@ -458,6 +499,8 @@ module brezice_tile_tb;
   int        state_seen [4][8];
   int        ts_run [4];
   int        eieos_stint [4];
+  int        first_stint [4];
+  logic      first_due [4];
   int        rx_latency_max = 0;
 
   // holds and timeouts
@@ -515,9 +558,13 @@ module brezice_tile_tb;
   // transmit side: acceptance, handshake and what the partner saw
 
   task automatic clear_link_queues(input int k);
-    for (int s = 0; s < 8; s++)
-      if (slot_link(s) == k)
+    for (int s = 0; s < 8; s++) begin
+      if (slot_link(s) == k) begin
         expect_skp[s] = 1'b0;
+        symbol_word[s] = 0;
+        symbol_sets[s] = 0;
+      end
+    end
   endtask
 
   task automatic ll_accept(input longint stamp);
@@ -526,13 +573,16 @@ module brezice_tile_tb;
       k = slot_link(s);
       if (k < links_used() && ll_tx_ready[k] && offered_slot(s)) begin
         if (ll_tx_valid[s]) begin
-          tx_queue[s].push_back('{word: ll_tx_data[32*s +: 32], stamp: stamp, idle: 1'b0});
+          tx_queue[s].push_back('{word: ll_tx_data[32*s +: 32], sync: ll_tx_sync[2*s +: 2], stamp: stamp,
+                                  idle: 1'b0});
           tx_serial[s]++;
+          if (symbol_offered[s] != 0)
+            symbol_word[s] = symbol_offered[s] % 3;
           accepted[s]++;
           if (measuring)
             window_accepted[s]++;
         end else if (!offers_stopped) begin
-          tx_queue[s].push_back('{word: 32'h0, stamp: stamp, idle: 1'b1});
+          tx_queue[s].push_back('{word: 32'h0, sync: 2'b00, stamp: stamp, idle: 1'b1});
         end
       end
     end
@@ -599,13 +649,21 @@ module brezice_tile_tb;
 
   task automatic ll_offer();
     int k;
+    int kind;
     logic offer;
     for (int s = 0; s < 8; s++) begin
       k = slot_link(s);
-      offer = offered_slot(s) && !offers_stopped && (!offer_random || $urandom_range(0, 7) != 0);
+      kind = symbol_offer(s);
+      offer = offered_slot(s) && !offers_stopped && (kind != 0 || !offer_random || $urandom_range(0, 7) != 0);
       ll_tx_valid[s] <= offer;
-      ll_tx_data[32*s +: 32] <= pattern_word(s, tx_serial[s] + 1, 1'b1, k < 4 && gen12_link(k));
-      ll_tx_sync[2*s +: 2] <= 2'b00;
+      symbol_offered[s] <= offer ? kind : 0;
+      if (kind != 0) begin
+        ll_tx_data[32*s +: 32] <= {16'h0, SYMBOL_WORDS[kind - 1]};
+        ll_tx_sync[2*s +: 2] <= 2'b11;
+      end else begin
+        ll_tx_data[32*s +: 32] <= pattern_word(s, tx_serial[s] + 1, 1'b1, k < 4 && gen12_link(k));
+        ll_tx_sync[2*s +: 2] <= 2'b00;
+      end
     end
     for (int k = 0; k < 4; k++)
       noise_roll[k] <= $urandom_range(0, 5) == 0;
@@ -626,10 +684,15 @@ module brezice_tile_tb;
           continue;
         s = k * force_width() + q;
         if (recv_skp[j][q]) begin
-          if (expect_skp[s])
+          if (expect_skp[s]) begin
             skp_sets[k]++;
-          else if (!in_reset && ll_link_up[k] && up_age[k] > 16 && partner_rate_now[j] == ll_link_rate[3*k +: 3])
+          end else if (symbol_sets[s] > 0) begin
+            symbol_sets[s]--;
+            symbol_sets_seen[s]++;
+          end else if (!in_reset && ll_link_up[k] && up_age[k] > 16
+                       && partner_rate_now[j] == ll_link_rate[3*k +: 3]) begin
             fail($sformatf("slot %0d: SKP set on pipe_tx without an acknowledge at the data slot before it", s));
+          end
           expect_skp[s] = 1'b0;
         end
         if (!recv_valid[j][q])
@@ -672,6 +735,25 @@ module brezice_tile_tb;
         fail($sformatf("slot %0d: word %08h accepted at cycle %0d did not leave on pipe_tx four cycles later",
                        s, entry.word, entry.stamp));
       end
+    end
+  endtask
+
+  // K symbols are never scrambled, so the link layer's K words leave on pipe_tx as they were accepted
+  task automatic check_symbol_words(input longint stamp);
+    tx_entry_t entry;
+    int lane;
+    for (int s = 0; s < 8; s++) begin
+      if (tx_queue[s].size() == 0 || tx_queue[s][0].sync == 2'b00 || tx_queue[s][0].stamp + TX_REPORT - 1 != stamp)
+        continue;
+      entry = tx_queue[s].pop_front();
+      lane = slot_lane(s);
+      if (!pipe_tx_valid[lane] || pipe_tx_sync[2*lane +: 2] != entry.sync
+          || pipe_tx_data[32*lane +: 32] != {16'h0, entry.word[15:0]})
+        fail($sformatf("slot %0d: lane %0d sent %08h/%02b valid %0b four cycles after the K word %04h/%02b", s, lane,
+                       pipe_tx_data[32*lane +: 32], pipe_tx_sync[2*lane +: 2], pipe_tx_valid[lane],
+                       entry.word[15:0], entry.sync));
+      if (entry.word[15:8] == COM)
+        symbol_sets[s]++;
     end
   endtask
 
@@ -764,6 +846,8 @@ module brezice_tile_tb;
         end else if (rx_latency_max < RX_LATENCY) begin
           rx_latency_max = RX_LATENCY;
         end
+        if (gen12_link(k) && ((sync[0] && word[7:0] == STP) || (sync[1] && word[15:8] == STP)))
+          framing_seen[s]++;
       end
     end
   endtask
@@ -1110,10 +1194,13 @@ module brezice_tile_tb;
     int lane;
     int now;
     int then;
+    int earlier;
     int state;
+    logic settled;
     logic [31:0] word;
     now = int'(stamp % 8);
     then = int'((stamp + 4) % 8);
+    earlier = int'((stamp + 3) % 8);
     for (int k = 0; k < 4; k++) begin
       if (link_state(k) != state_seen[k][int'((stamp + 7) % 8)])
         stint[k]++;
@@ -1123,6 +1210,13 @@ module brezice_tile_tb;
         continue;
       state = state_seen[k][then];
       lane = position_lane(k, expect_reversed[k] ? force_width() - 1 : 0);
+      // a set whose command falls in the cycle of a state change may belong to either state, so the
+      // first set judged is the first that begins a cycle later
+      settled = stint_seen[k][then] == stint_seen[k][earlier];
+      if (state inside {S_RCVRLOCK, S_EQUALIZATION} && settled && stint_seen[k][then] != first_stint[k]) begin
+        first_stint[k] = stint_seen[k][then];
+        first_due[k] = 1'b1;
+      end
       if (!(state inside {S_RCVRLOCK, S_EQUALIZATION}) || pipe_rate[3*lane +: 3] < GEN3 || pipe_tx_elecidle[lane]) begin
         ts_run[k] = -1;
         continue;
@@ -1130,6 +1224,12 @@ module brezice_tile_tb;
       if (!pipe_tx_valid[lane] || pipe_tx_sync[2*lane +: 2] != SYNC_OS)
         continue;
       word = pipe_tx_data[32*lane +: 32];
+      if (first_due[k] && settled) begin
+        if (word != 32'hFF00FF00)
+          fail($sformatf("link %0d: first ordered set in state %0d starts with %08h, expected an EIEOS", k, state,
+                         word));
+        first_due[k] = 1'b0;
+      end
       if (word == 32'hFF00FF00) begin
         if (ts_run[k] >= 0 && eieos_stint[k] == stint_seen[k][then] && ts_run[k] != 32)
           fail($sformatf("link %0d: EIEOS after %0d TS in state %0d, expected one every 32", k, ts_run[k], state));
@@ -1195,6 +1295,7 @@ module brezice_tile_tb;
           clear_link_queues(k);
       ll_accept(stamp);
       ll_handshake(stamp);
+      check_symbol_words(stamp);
       check_partner_reports(stamp, 1'b0);
       check_tile_sets(stamp);
       check_eieos(stamp);
@@ -1503,6 +1604,7 @@ module brezice_tile_tb;
       partner_skp[j] = 16'd370;
       partner_direct[j] = 2'b00;
       partner_mute[j] = 8'h00;
+      partner_skew[j] = 8'h00;
       previous_state[j] = 0;
       polling_first[j] = -1;
       polling_counting[j] = 1'b0;
@@ -1513,6 +1615,11 @@ module brezice_tile_tb;
     for (int s = 0; s < 8; s++) begin
       tx_serial[s] = s * 100000;
       expect_skp[s] = 1'b0;
+      symbol_word[s] = 0;
+      symbol_offered[s] = 0;
+      symbol_sets[s] = 0;
+      symbol_sets_seen[s] = 0;
+      framing_seen[s] = 0;
     end
   endtask
 
@@ -1795,12 +1902,27 @@ module brezice_tile_tb;
     traffic(1000);
   endtask
 
+  // K words reached the partner and the partner's STP reached ll_rx, on every slot
+  task automatic check_symbols_seen(input string rate);
+    for (int s = 0; s < 8; s++) begin
+      if (symbol_sets_seen[s] == 0)
+        fail($sformatf("slot %0d: no link-layer SKP set reached the partner at %s", s, rate));
+      if (framing_seen[s] == 0)
+        fail($sformatf("slot %0d: no STP on ll_rx at %s", s, rate));
+      symbol_sets_seen[s] = 0;
+      framing_seen[s] = 0;
+    end
+  endtask
+
   task automatic run_gen12();
     cfg_fast_train = 1'b0;
     cfg_target_rate = {4{GEN1}};
     set_partner(0, 8, GEN5, 1'b0, STEER_IDENTITY, 2'd0);
     partner_skp[0] = 16'd5;
     partner_skp_odd[0] = 1'b1;
+    // lanes 1, 4 and 6 lag by one symbol, so every set on them starts in symbol 1
+    partner_skew[0] = 8'b0101_0010;
+    partner_framing[0] = 1'b1;
     apply_wiring();
     power_up(8);
     expect_link(0);
@@ -1810,10 +1932,14 @@ module brezice_tile_tb;
     @(posedge pclk);
     cfg_fast_train <= 1'b1;
     hold_l0[0] = 1'b1;
+    offer_symbols = 1'b1;
     traffic(10000);
+    offer_symbols = 1'b0;
+    wait_cycles(40);
     hold_l0[0] = 1'b0;
     if (skp_sets[0] < 1)
       fail("link 0: no SKP set sent at Gen1 in 10000 cycles");
+    check_symbols_seen("Gen1");
 
     @(posedge pclk);
     cfg_target_rate[2:0] <= GEN2;
@@ -1824,10 +1950,14 @@ module brezice_tile_tb;
     if (equalizations[0] != 0)
       fail("link 0: equalization below Gen3");
     hold_l0[0] = 1'b1;
+    offer_symbols = 1'b1;
     traffic(6000);
+    offer_symbols = 1'b0;
+    wait_cycles(40);
     hold_l0[0] = 1'b0;
     if (skp_sets[0] < 2)
       fail($sformatf("link 0: %0d SKP sets sent at Gen1 and Gen2", skp_sets[0]));
+    check_symbols_seen("Gen2");
   endtask
 
   task automatic run_disabled();
@@ -2004,12 +2134,14 @@ module brezice_tile_tb;
     #10.0;
 
     // reset one group at a time
+    // prst_n is registered in group 0 and once more in each unit, so a group's outputs hold their reset
+    // values from the third edge of tclk0, and in a later group from the second edge of its own clock
     for (int g = 0; g < 4; g++) begin
-      pulse_test_clock(g, 4);
+      pulse_test_clock(g, g == 0 ? 3 : 2);
       for (int h = 0; h < 4; h++) begin
         if (h <= g && group_outputs(h) != GROUP_RESET)
           fail($sformatf("group %0d: outputs %09h after %0d pulses of tclk%0d, expected the reset values", h,
-                         group_outputs(h), 4, h));
+                         group_outputs(h), h == 0 ? 3 : 2, h));
         if (h > g && group_outputs(h) != running[h])
           fail($sformatf("group %0d: outputs %09h changed from %09h on tclk%0d alone", h, group_outputs(h),
                          running[h], g));
@@ -2088,6 +2220,8 @@ module brezice_tile_tb;
       stint[k] = 0;
       ts_run[k] = -1;
       eieos_stint[k] = -1;
+      first_stint[k] = -1;
+      first_due[k] = 1'b0;
       for (int i = 0; i < 8; i++) begin
         stint_seen[k][i] = 0;
         state_seen[k][i] = 0;
