@@ -168,3 +168,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 1,419 after the second pass
      -
+   * - `tile_mutants_3 <tile_mutants_3.rst>`_
+     - tile
+     - 7e4b9d1
+     - mutants, 30 of 30 and 17 of 20 caught
+     -
+     -
+     -
+     -
+     -
+     -

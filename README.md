@@ -50,7 +50,7 @@ in the sampled windows, all from the unfinished route.
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
 | static IR drop of the tile, functional | 0.4% share | VSS 0.414%, VDD within its share | tile_signoff_1, 535e1f5 |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
-| mutants caught, tile bench | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | tile_mutants_2, 19a45a0 |
+| mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
 | cluster routing and DRC | clean | 1,419 router violations after two passes, 68 LVS shorts, 182 DRC markers in 7 rules (244 of 1,220 windows) | cluster_final_1, 83709b9 |
 | PCLK insertion from the cluster root, flat | at most 595 ps | 617.3 ps; tiles 269.3 to 281.8 ps each | cluster_final_1, 83709b9 |
