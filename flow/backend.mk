@@ -58,10 +58,10 @@ $(TILE)/5_2_route.odb: $(STAMPS)/tile_route
 	$(call openroad,$(TILE),flow/tile/5_2_route.tcl,5_2_route,$(TILE_SDC))
 	@grep '^detailed route:' $(TILE)/logs/5_2_route.log
 
-# timing repair on the routed tile
-# Setup and hold are repaired on extracted parasitics, and only the nets of
-# added, resized or moved cells are routed again.
-TILE_ECO_THREADS ?= 8
+# repair on the routed tile
+# Slew, setup and hold are repaired on extracted parasitics, the inputs get
+# their port buffers, and the tile is routed again from its guides.
+TILE_ECO_THREADS ?= 6
 tile-eco: $(TILE)/5_3_eco.odb
 
 $(STAMPS)/tile_eco: FORCE $(TILE)/5_2_route.odb flow/tile/5_3_eco.tcl $(common) $(TILE_SDC) $(constraints)
@@ -72,12 +72,8 @@ $(TILE)/5_3_eco.odb: $(STAMPS)/tile_eco
 	@grep -E '^(before|after|eco):' $(TILE)/logs/5_3_eco.log
 
 # fill, final database, abstract, netlist and parasitics
-# The finish reads the routed database, and the repair stage runs only with
-# TILE_ECO=1. Its detailed route has not yet converged: the first attempt
-# passed over the whole tile for about 50 minutes on eight threads for 590
-# nets, and the second, with port buffers and slew repair added, stood at
-# 506,991 violations after 30% of its first pass and was stopped.
-TILE_ECO ?= 0
+# The finish reads the repaired database, or with TILE_ECO=0 the routed one.
+TILE_ECO ?= 1
 tile_routed := $(if $(filter 1,$(TILE_ECO)),$(TILE)/5_3_eco.odb,$(TILE)/5_2_route.odb)
 
 tile-final: $(TILE)/6_final.odb

@@ -178,3 +178,33 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `tile_eco_1 <tile_eco_1.rst>`_
+     - tile
+     - 31ba1cb
+     - repair on extracted parasitics, full detailed route from the guides
+     - -0.3 (extracted, flow constraints)
+     -
+     - +3.5
+     - 0
+     - 0
+     - 5,456 (cells), 5,490 with taps
+   * - `tile_signoff_2 <tile_signoff_2.rst>`_
+     - tile
+     - 796cc70 (files of tile_eco_1)
+     - whole sign-off run; fails only on pending misses and rows the repair made stale
+     - met in func; -1.2 in capture
+     - -1.2 (capture)
+     - +2.7
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,456 (cells)
+   * - `cluster_eco_1 <cluster_eco_1.rst>`_
+     - cluster
+     - 31ba1cb
+     - repair on extracted parasitics, route stopped in its second pass
+     - -8.6 (extracted, before repair)
+     -
+     - -7.7 (before repair)
+     - 0
+     - 12,131 after the first pass
+     -
