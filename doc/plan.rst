@@ -734,6 +734,11 @@ and sites that stays at or below 57% is 142.02 x 71.01 um, with a 139.86 x
 68.85 um core at 56.8%. That outline is the one given for the limits at RTL freeze. The
 layouts of the first full pass still use the 144.18 x 72.09 um die.
 
+The repair on the routed tile (run ``tile_eco_1``) brought the cells and taps
+to 5,490.4 um\ :sup:`2`, 55.28% of the present core. In the 139.86 x 68.85 um
+core that would be 57.02%, and the next 2:1 die, 142.56 x 71.28 um with a
+140.40 x 69.12 um core, gives 56.6%.
+
 Size parameter
 ~~~~~~~~~~~~~~
 

@@ -208,3 +208,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 12,131 after the first pass
      -
+   * - `cluster_signoff_1 <cluster_signoff_1.rst>`_
+     - cluster
+     - 796cc70 (files of cluster_final_1)
+     - whole sign-off run, stopped before its drc, mutants and timing audits ended
+     - -3.7 (sign-off, func); -11.0 (capture)
+     -
+     - -12.5 (sign-off)
+     - 0
+     - 1,419 (route of cluster_final_1)
+     -
