@@ -194,7 +194,7 @@ xcheck-tile xcheck-cluster: xcheck-%:
 # Each case must make its check fail with the named finding. A crash or a
 # missing file does not count as the expected failure.
 flow-cases: $(foreach case,pipe_pin_north unmatched_port floating_supply ir_sparse_straps \
-  tile_tiny_core bifurcation_no_reset,$(CASES)/$(case).txt)
+  tile_tiny_core bifurcation_no_reset eco_swap_moves_cell,$(CASES)/$(case).txt)
 
 $(STAMPS)/case_pipe_pin_north: FORCE tests/cases/pipe_pin_north.tcl scripts/check_placed.tcl $(TILE)/3_place.odb
 	$(call stamp,$^)
@@ -248,6 +248,15 @@ $(CASES)/tile_tiny_core.txt: $(STAMPS)/case_tile_tiny_core
 	  test $$? -eq 1 && grep '^measure_tile: utilization_pct .* over the limit' $@.log > $@
 	@rm -f $(@D)/tile_tiny_core.odb
 	@echo "case tile_tiny_core: $$(head -1 $@)"
+
+$(STAMPS)/case_eco_swap_moves_cell: FORCE tests/cases/eco_swap_moves_cell.tcl flow/common/eco.tcl $(TILE)/3_place.odb
+	$(call stamp,$^)
+
+$(CASES)/eco_swap_moves_cell.txt: $(STAMPS)/case_eco_swap_moves_cell
+	@mkdir -p $(@D)
+	@DESIGN_DIR=$(TILE) $(OPENROAD) tests/cases/eco_swap_moves_cell.tcl > $@.log 2>&1; \
+	  test $$? -ne 0 && grep -q '^resized ' $@.log && grep 'changed size in a swap' $@.log > $@
+	@echo "case eco_swap_moves_cell: $$(head -1 $@)"
 
 $(CASES)/bifurcation_no_reset.txt: FORCE
 	@mkdir -p $(@D)

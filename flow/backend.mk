@@ -1,4 +1,4 @@
-.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-measure tile-stage-report \
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-swap tile-final tile-gds tile-views tile-measure tile-stage-report \
   tile-routed-picture
 
 views_sdc := constraints/brezice_tile_views.sdc
@@ -71,10 +71,22 @@ $(TILE)/5_3_eco.odb: $(STAMPS)/tile_eco
 	$(call openroad,$(TILE),flow/tile/5_3_eco.tcl,5_3_eco,$(TILE_SDC),HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_THREADS=$(TILE_ECO_THREADS))
 	@grep -E '^(before|after|eco):' $(TILE)/logs/5_3_eco.log
 
+# threshold swaps on the repaired route
+# The scan enable tree and the setup paths change flavour in place, so no
+# wire moves and the extracted parasitics still hold.
+tile-swap: $(TILE)/5_4_swap.odb
+
+$(STAMPS)/tile_swap: FORCE $(TILE)/5_3_eco.odb flow/tile/5_4_swap.tcl $(common) $(TILE_SDC) $(constraints)
+	$(call stamp,$^,TILE_SDC)
+
+$(TILE)/5_4_swap.odb: $(STAMPS)/tile_swap
+	$(call openroad,$(TILE),flow/tile/5_4_swap.tcl,5_4_swap,$(TILE_SDC))
+	@grep -E '^(before|after|eco):' $(TILE)/logs/5_4_swap.log
+
 # fill, final database, abstract, netlist and parasitics
 # The finish reads the repaired database, or with TILE_ECO=0 the routed one.
 TILE_ECO ?= 1
-tile_routed := $(if $(filter 1,$(TILE_ECO)),$(TILE)/5_3_eco.odb,$(TILE)/5_2_route.odb)
+tile_routed := $(if $(filter 1,$(TILE_ECO)),$(TILE)/5_4_swap.odb,$(TILE)/5_2_route.odb)
 
 tile-final: $(TILE)/6_final.odb
 

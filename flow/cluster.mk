@@ -1,4 +1,4 @@
-.PHONY: cluster-floorplan cluster-place cluster-cases cluster-cts cluster-grt cluster-route cluster-eco cluster-final \
+.PHONY: cluster-floorplan cluster-place cluster-cases cluster-cts cluster-grt cluster-route cluster-eco cluster-swap cluster-final \
   cluster-gds cluster-picture
 
 # tile views
@@ -132,17 +132,20 @@ $(CLUSTER)/5_1_grt.odb: $(STAMPS)/cluster_grt
 	@grep -E 'GRT-0096|Total|WNS' $(CLUSTER)/logs/5_1_grt.log | tail -5
 
 # detailed route
-# CLUSTER_ROUTE_PASSES is the router's last iteration, counted from 0.
+# CLUSTER_ROUTE_PASSES is the router's last iteration, counted from 0. The
+# repair stage routes every net again from the guides, so with it the first
+# route stops after two passes and serves only the repair's extraction.
 CLUSTER_ROUTE_PASSES ?= 64
 CLUSTER_ROUTE_THREADS ?= 12
+CLUSTER_FIRST_ROUTE_PASSES ?= $(if $(filter 1,$(CLUSTER_ECO)),1,$(CLUSTER_ROUTE_PASSES))
 cluster-route: $(CLUSTER)/5_2_route.odb
 
 $(STAMPS)/cluster_route: FORCE $(CLUSTER)/5_1_grt.odb flow/cluster/5_2_route.tcl $(cluster_common) $(common) $(CLUSTER_SDC)
-	$(call stamp,$^,CLUSTER_SDC CLUSTER_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
+	$(call stamp,$^,CLUSTER_SDC CLUSTER_FIRST_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
 
 $(CLUSTER)/5_2_route.odb: $(STAMPS)/cluster_route
 	$(call openroad,$(CLUSTER),flow/cluster/5_2_route.tcl,5_2_route,$(CLUSTER_SDC),$(cluster_env) \
-	  ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) ROUTE_THREADS=$(CLUSTER_ROUTE_THREADS))
+	  ROUTE_PASSES=$(CLUSTER_FIRST_ROUTE_PASSES) ROUTE_THREADS=$(CLUSTER_ROUTE_THREADS))
 	@grep '^detailed route:' $(CLUSTER)/logs/5_2_route.log
 
 # fill, final database, netlist and parasitics
@@ -168,7 +171,20 @@ $(CLUSTER)/5_3_eco.odb: $(STAMPS)/cluster_eco
 	  ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) ROUTE_THREADS=$(CLUSTER_ROUTE_THREADS))
 	@grep -E '^(before|after|eco):' $(CLUSTER)/logs/5_3_eco.log
 
-cluster_routed := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_3_eco.odb,$(CLUSTER)/5_2_route.odb)
+# threshold swaps on the repaired route
+# The scan enable tree and the setup paths change flavour in place, so no
+# wire moves and the extracted parasitics still hold.
+cluster-swap: $(CLUSTER)/5_4_swap.odb
+
+$(STAMPS)/cluster_swap: FORCE $(CLUSTER)/5_3_eco.odb flow/cluster/5_4_swap.tcl $(cluster_common) $(common) \
+    $(CLUSTER_SDC) $(cluster_constraints)
+	$(call stamp,$^ $(tile_views),CLUSTER_SDC)
+
+$(CLUSTER)/5_4_swap.odb: $(STAMPS)/cluster_swap
+	$(call openroad,$(CLUSTER),flow/cluster/5_4_swap.tcl,5_4_swap,$(CLUSTER_SDC),$(cluster_env))
+	@grep -E '^(before|after|eco):' $(CLUSTER)/logs/5_4_swap.log
+
+cluster_routed := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_4_swap.odb,$(CLUSTER)/5_2_route.odb)
 
 $(STAMPS)/cluster_final: FORCE $(cluster_routed) flow/cluster/6_finish.tcl $(common)
 	$(call stamp,$^,CLUSTER_ECO)

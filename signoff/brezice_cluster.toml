@@ -2,6 +2,10 @@ include = "signoff/brezice_cluster.limits.toml"
 design = "designs/brezice_cluster.json"
 related_clocks = [["tclk0", "tclk1", "tclk2", "tclk3"]]
 
+# The timing audit in capture mode walks all 9,807 ports and had reached
+# 6,960 when the default time-out of an hour stopped it.
+patience = 6
+
 [files]
 synth = "build/brezice_cluster/1_synth.v"
 odb = "build/brezice_cluster/6_final.odb"

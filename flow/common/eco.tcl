@@ -59,6 +59,88 @@ proc eco_legalize {block before} {
   return [dict values $changed_nets]
 }
 
+# buffers of a tree from a port, down to its first non-buffer loads
+proc eco_buffer_tree {bterm} {
+  set buffers {}
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $buffers
+}
+
+# threshold swap in place
+# The kit's three flavours of a cell share footprint and pins, so no wire
+# changes.
+proc eco_vt_swap {block insts tag} {
+  set swapped 0
+  foreach inst $insts {
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$tag target
+    if {$target eq $name} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    incr swapped
+  }
+  puts "eco: $swapped of [llength $insts] cells to $tag"
+}
+
+# check that a swap kept every cell's place and size
+proc eco_same_footprints {block before} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "eco: $name was added by a swap"
+    }
+    lassign [dict get $before $name] master location orient
+    set old [[ord::get_db] findMaster $master]
+    set new [$inst getMaster]
+    if {$location ne [$inst getLocation] || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "eco: $name moved or changed size in a swap"
+    }
+    if {$master ne [$new getName]} {
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "eco: a swap removed cells"
+  }
+  puts "eco: $swapped cells swapped in place"
+}
+
+# threshold swaps on a routed database
+# The scan enable tree goes SLVT, since in capture mode scan_en must reach
+# every clock gate and tile within the 2.5 ns phase window, and setup paths
+# are repaired by swaps alone. The wires stay as routed, so the extracted
+# parasitics hold after the swaps.
+proc eco_swap_stage {block design_dir} {
+  define_process_corner -ext_model_index 0 X
+  eco_extract $design_dir/5_4_swap_before.spef before
+  set before [eco_cells $block]
+
+  eco_vt_swap $block [eco_buffer_tree [$block findBTerm scan_en]] SL
+  repair_timing -setup -sequence vt_swap -repair_tns 100
+  eco_same_footprints $block $before
+  write_db $design_dir/5_4_swap.odb
+
+  foreach corner {slow fast} {
+    puts [format "after: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
 # repair on extracted parasitics
 # Slew is repaired to the limit less 10%, since extraction reads higher than
 # the global route's estimate. HB1xp67 is freed for hold, as in the flow.
