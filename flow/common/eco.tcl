@@ -123,11 +123,17 @@ proc eco_same_footprints {block before} {
 # threshold swaps on a routed database
 # The scan enable tree goes SLVT, since in capture mode scan_en must reach
 # every clock gate and tile within the 2.5 ns phase window, and setup paths
-# are repaired by swaps alone. The wires stay as routed, so the extracted
-# parasitics hold after the swaps.
+# are repaired by swaps alone. The wires stay as routed, so the parasitics
+# that the repair stage extracted after its route still hold. Extraction in
+# this session would drop the router's patches from the database it writes.
 proc eco_swap_stage {block design_dir} {
-  define_process_corner -ext_model_index 0 X
-  eco_extract $design_dir/5_4_swap_before.spef before
+  foreach corner {slow fast} {
+    read_spef -corner $corner $design_dir/5_3_eco_after.spef
+  }
+  foreach corner {slow fast} {
+    puts [format "before: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
   set before [eco_cells $block]
 
   eco_vt_swap $block [eco_buffer_tree [$block findBTerm scan_en]] SL
