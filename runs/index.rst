@@ -218,3 +218,23 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 1,419 (route of cluster_final_1)
      -
+   * - `tile_eco_2 <tile_eco_2.rst>`_
+     - tile
+     - 719af4a
+     - scan enable tree and setup by threshold swaps in place; an incremental route of the slew repair stopped at 541,873 violations
+     - +9.0 (extracted, flow constraints)
+     -
+     - +3.5
+     - 0
+     - 0
+     - 5,456 (cells), 5,490 with taps
+   * - `tile_signoff_3 <tile_signoff_3.rst>`_
+     - tile
+     - 719af4a (files of tile_eco_2)
+     - whole sign-off run, SIGNOFF OPEN; only the pending slew miss fails
+     - +9.0 (func), +66.9 (capture)
+     - 0
+     - +2.7
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,456 (cells)

@@ -11,8 +11,8 @@ brezice_tile,exceptions,6
 brezice_tile,hold_slack_ns,0.002685
 brezice_tile,multicycles,2
 brezice_tile,period_ns,1
-brezice_tile,power_mw,19.2722
-brezice_tile,setup_slack_ns,-0.001243
+brezice_tile,power_mw,19.2979
+brezice_tile,setup_slack_ns,0.009029
 brezice_tile,synth_cells,32140
 brezice_tile,timed_endpoints,44255
 brezice_tile,wire_length_um,249078

@@ -16,22 +16,16 @@ The routed tile (run `tile_eco_1`): lane columns in the south, the crossbar
 (orange) at both ends of the band above them, the LTSSM bank and consensus
 arbiter (purple) at its centre, the tile's own registers along the north edge.
 
-The design is not signed off. The tile was repaired on its routed database
-and routed again with no violation (run `tile_eco_1`). Its whole sign-off
-run (`tile_signoff_2`) left two misses, both on the pending list: five
-crossbar pins over the slew limit (worst 532 ps) and 1.2 ps of setup in
-capture mode on one clock gate's scan enable. The run itself failed on four
-pending rows that the repair had made stale, which were then removed.
-The cluster's whole sign-off run on the files of `cluster_final_1`
-(`cluster_signoff_1`, with the relaxed idle scan ports and the bench's
-assertion hold) passed every function, logic, power and IR check it reached,
-gate-level simulation and equivalence included, and stays open on routing
-(1,419 violations after two capped passes), LVS shorts from that route,
-slack (-3.7 ps setup in func, -11.0 ps in capture, -12.5 ps hold) and slew,
-all on the pending list. Its drc, mutant and timing-audit checks had not
-ended when work stopped, so the run has no verdict and wrote no record. The
-repair stage on the routed cluster (`cluster_eco_1`) was stopped in its
-second route pass. `STEER_SOURCES` is 4 (run `sizing`).
+The design is not signed off. The tile's whole sign-off run
+(`tile_signoff_3`, on the files of `tile_eco_2`) ends SIGNOFF OPEN: every
+check passes except slew on five crossbar select pins (worst 532 ps against
+320 ps), which stands on the pending list. Setup is met in every mode after
+the scan enable tree was swapped to SLVT in place. The cluster's files are
+still those of `cluster_final_1`, with 1,419 router violations after two
+capped passes; its whole sign-off run on them (`cluster_signoff_1`) stays
+open on routing, LVS shorts from that route, slack and slew, all on the
+pending list, and gave no verdict.
+`STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
 
@@ -40,19 +34,19 @@ second route pass. `STEER_SOURCES` is 4 (run `sizing`).
 | receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | bench workload runs, f317ab8 |
 | transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | bench workload runs, f317ab8 |
 | receive latency, `rx_latency_cycles` | at most 6 | 5 | bench workload runs, f317ab8 |
-| tile setup, slow corner, extracted | met in every mode | func and shift met, capture -1.2 ps (1 endpoint, `scan_en`) | tile_signoff_2, 796cc70 |
-| tile hold, fast and slow corners | met in every mode | met, +2.7 ps worst | tile_signoff_2, 796cc70 |
-| tile slew | at most 320 ps | 532 ps, 5 crossbar pins over (337 before the repair) | tile_signoff_2, 796cc70 |
+| tile setup, slow corner, extracted | met in every mode | met: func +9.0 ps, capture +66.9 ps, shift +1,366.8 ps | tile_signoff_3, 719af4a |
+| tile hold, fast and slow corners | met in every mode | met, +2.7 ps worst | tile_signoff_3, 719af4a |
+| tile slew | at most 320 ps | 532 ps, 5 crossbar pins over (337 before the repair) | tile_signoff_3, 719af4a |
 | PCLK insertion delay in the tile | at most 350 ps (290 planned) | 309.4 ps, with the buffer on the `pclk` port | tile_eco_1, 31ba1cb |
 | PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 69.8 ps | tile_eco_1, 31ba1cb |
 | tile utilization | 57% | 55.28% routed (57.02% in the 142.02 x 71.01 um outline given at freeze, 56.6% in 142.56 x 71.28 um) | tile_eco_1, 31ba1cb |
-| SLVT share | at most 32% | 4.23% routed | tile_eco_1, 31ba1cb |
+| SLVT share | at most 32% | 4.96% routed | tile_eco_2, 719af4a |
 | hold-buffer area | at most 8% | 3.07% routed | tile_eco_1, 31ba1cb |
-| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass | tile_signoff_2, 796cc70 |
+| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass | tile_signoff_3, 719af4a |
 | tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_final_1, a9f34a1 |
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
-| static IR drop of the tile, functional | 0.4% share | VSS 0.347%, VDD 0.307% | tile_signoff_2, 796cc70 |
+| static IR drop of the tile, functional | 0.4% share | VSS 0.347%, VDD 0.307% | tile_signoff_3, 719af4a |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
