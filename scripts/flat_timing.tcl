@@ -146,10 +146,10 @@ if {$corner eq "slow"} {
   set side min
 }
 set ::clock_tree_built 1
-set first 1
+set first_mode 1
 foreach mode $modes {
   set start [clock seconds]
-  if {!$first} {
+  if {!$first_mode} {
     sta::clear_sta
     set ::clock_arrival::referenced {}
     read_spef $cluster_spef
@@ -157,7 +157,7 @@ foreach mode $modes {
       read_spef -path $tile $tile_spef
     }
   }
-  set first 0
+  set first_mode 0
   read_sdc $sdc($mode)
   foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} {
