@@ -63,3 +63,80 @@ The hold path runs inside ``u_slice[0]`` on ``tclk0``, from
 ``event_toggle[0]_reg`` to the first stage of its event synchronizer, whose
 clock arrives 80 ps after the launch clock. Its two hold buffers were sized
 on the global route's estimate.
+
+Threshold swaps
+---------------
+
+``flow/cluster/5_4_swap.tcl`` then swapped the scan enable tree in place, as
+on the tile, and repaired setup by swaps alone::
+
+   eco: 48 of 101 cells to SL
+   after: slow setup WNS 13.7 ps, hold WNS 12.0 ps
+   after: fast setup WNS 267.6 ps, hold WNS -12.7 ps
+
+Fill, the final database and GDS followed (``6_finish``). The layout looks
+as in ``cluster_final_1`` (picture ``cluster_final_1.png``), since no cell
+moved by more than a site or two.
+
+Sign-off in parts
+-----------------
+
+``signoff run signoff/brezice_cluster.toml --only`` with every check but
+drc, twelve jobs, on these files and the constraints and pending list of
+commit 5f0e935 (run ``cluster_signoff_2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, placement, coverage, bench,
+       rtl, grid, parasitics, crossings, corners, macros, power, mutants
+     - pass
+   * - gatesim
+     - pass, 14 of 14
+   * - ir
+     - pass, VDD 1.19%, VSS 1.36% of the 2.0% share
+   * - routing, lvs
+     - pass once the stale pending rows were removed
+   * - slack
+     - setup met in every mode; hold met in func, -12.0 ps at FF in shift and
+       capture on one endpoint (``u_slice[0].event_toggle[0]_reg`` to its
+       synchronizer's first stage, capture clock 80 ps late)
+   * - electrical
+     - open: slew, 50 pins at SS, 71 at TT and 100 at FF, worst 369 ps at SS,
+       all scan enable pins of ``u_slice[2]``
+   * - sdc, exceptions, clocks, constrained
+     - not ended when the machine was replaced
+   * - drc
+     - started alone afterwards on six jobs, not ended
+
+The hold miss is the path named above, whose hold buffers were sized on the
+capped route. The slew misses are on one scan enable branch of slice 2 that
+the route from the guides made longer than the repair saw.
+
+Own checks
+----------
+
+``scripts/measure_cluster.tcl``: 27,190 cells of the top's own (the locked
+limit counts 28,000), SLVT 4.69% and hold buffers 3.25% of the whole
+cluster. The scan shift simulation passed on all 16 chains (3,204 to 3,215
+bits). Static drop in shift: tile VDD 0.053%, VSS 0.055%; cluster VDD
+0.276%, VSS 0.320%.
+
+``scripts/flat_timing.tcl`` with the fix of commit fa11341, which had
+stopped after its first mode before::
+
+   FIGURE flat_setup_wns_func_ps 10.9
+   FIGURE flat_pclk_insertion_ps 587.9
+   FIGURE flat_pclk_skew_ps 148.3
+   FIGURE flat_hold_wns_func_ps -5.0
+   FIGURE flat_hold_wns_shift_ps -12.0
+
+The skew pair is ``g_group[2]`` of the top at 587.9 ps late against
+``u_tile[6]`` at 434.0 ps early. The tiles' own trees read 279.6 to 285.0 ps
+from their pins and 65.1 to 65.5 ps of skew. The flat func hold miss runs
+from ``hresetn`` to the interrupt combiner (TNS -46.1 ps), which sign-off,
+with the port's budget, finds met. Slow shift and capture and fast capture
+had not finished when the machine was replaced, so the flat figures for
+those modes are missing.

@@ -238,3 +238,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 5,456 (cells)
+   * - `cluster_eco_2 <cluster_eco_2.rst>`_
+     - cluster
+     - 5f0e935 (sign-off in parts, cluster_signoff_2), fa11341 (flat timing)
+     - repair, route from the guides to the end, swaps, GDS; sign-off without drc
+     - +13.7 (flow constraints); met in every mode (sign-off)
+     -
+     - -12.0 (sign-off, shift and capture)
+     - 0
+     - 0 (routing and LVS pass; drc not ended)
+     -

@@ -20,11 +20,14 @@ The design is not signed off. The tile's whole sign-off run
 (`tile_signoff_3`, on the files of `tile_eco_2`) ends SIGNOFF OPEN: every
 check passes except slew on five crossbar select pins (worst 532 ps against
 320 ps), which stands on the pending list. Setup is met in every mode after
-the scan enable tree was swapped to SLVT in place. The cluster's files are
-still those of `cluster_final_1`, with 1,419 router violations after two
-capped passes; its whole sign-off run on them (`cluster_signoff_1`) stays
-open on routing, LVS shorts from that route, slack and slew, all on the
-pending list, and gave no verdict.
+the scan enable tree was swapped to SLVT in place. The cluster's repair
+stage routed it again from the guides to no violation (run `cluster_eco_2`),
+and sign-off in parts on those files (`cluster_signoff_2`) failed only hold
+on one endpoint in shift and capture mode (-12.0 ps) and slew on 50 scan
+enable pins of slice 2, both on the pending list. Its drc and the timing
+audits (sdc, exceptions, clocks, constrained) did not finish before the
+machine was replaced, so the cluster has no verdict. Across the hierarchy
+the `pclk` skew is 148.3 ps against 100 ps.
 `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
@@ -43,22 +46,22 @@ pending list, and gave no verdict.
 | SLVT share | at most 32% | 4.96% routed | tile_eco_2, 719af4a |
 | hold-buffer area | at most 8% | 3.07% routed | tile_eco_1, 31ba1cb |
 | tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass | tile_signoff_3, 719af4a |
-| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_final_1, a9f34a1 |
+| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_eco_2, fa11341 |
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
 | static IR drop of the tile, functional | 0.4% share | VSS 0.347%, VDD 0.307% | tile_signoff_3, 719af4a |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
-| cluster routing and DRC | clean | 1,419 router violations after two passes, 68 LVS shorts, 182 DRC markers in 7 rules (244 of 1,220 windows) | cluster_final_1, 83709b9 |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 617.3 ps at the top's own registers; tiles 269.3 to 281.8 ps each from their pin | cluster_final_1, 31ba1cb |
-| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 192.4 ps (top group 1 late against tile 6 early); tiles 66.6 to 70.5 ps each | cluster_final_1, 31ba1cb |
-| flat timing, slow setup and fast hold | met in every mode | func setup -13.1 ps (LTSSM timers in the tiles, constraints of 31ba1cb); shift +903 ps, capture +4.0 ps; hold -9.9 ps func, -12.2 ps shift and capture (83709b9) | cluster_final_1 |
-| cluster setup and hold (sign-off) | met in every mode | setup -3.7 ps func (one endpoint), -11.0 ps capture; hold -12.5 ps | cluster_signoff_1, 796cc70 |
-| cluster SLVT share and hold buffers | at most 32% and 8% | 3.74% and 2.96% for the whole cluster (top alone 1.61% and 2.35%) | cluster_final_1, 83709b9 |
-| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.35% | cluster_final_1, 83709b9 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.063%; cluster VDD 0.273%, VSS 0.317% | tile_final_1, cluster_final_1 |
-| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_final_1, 83709b9 |
+| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing and LVS pass; DRC not yet judged on this route | cluster_eco_2, cluster_signoff_2, fa11341 |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 587.9 ps at the top's own registers (group 2); tiles 279.6 to 285.0 ps each from their pin | cluster_eco_2, fa11341 |
+| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 148.3 ps (top group 2 late against tile 6 early); tiles 65.1 to 65.5 ps each | cluster_eco_2, fa11341 |
+| flat timing, slow setup and fast hold | met in every mode | func setup +10.9 ps, hold -5.0 ps (`hresetn` to the interrupt combiner), shift hold -12.0 ps; slow shift and capture and fast capture did not finish | cluster_eco_2, fa11341 |
+| cluster setup and hold (sign-off) | met in every mode | setup met in every mode; hold met in func, -12.0 ps at FF in shift and capture (one endpoint in slice 0) | cluster_signoff_2, fa11341 |
+| cluster SLVT share and hold buffers | at most 32% and 8% | 4.69% and 3.25% for the whole cluster (top alone 1.73% and 5.30%) | cluster_eco_2, fa11341 |
+| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_2, fa11341 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.055%; cluster VDD 0.276%, VSS 0.320% | tile_eco_2, cluster_eco_2, fa11341 |
+| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_eco_2, fa11341 |
 
 ## Using it
 
@@ -78,9 +81,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
 
 Open items stand in `signoff/pending`, each with its figure and run. The
-tile's rows come from its sign-off run `tile_signoff_2`, on the files of
-`tile_eco_1`, and the cluster's from `cluster_signoff_1`, on the files of
-`cluster_final_1`.
+tile's row comes from its sign-off run `tile_signoff_3`, on the files of
+`tile_eco_2`, and the cluster's from `cluster_signoff_2`, on the files of
+`cluster_eco_2`.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
@@ -93,24 +96,24 @@ this pass still use 144.18 x 72.09 um.
 ## Weaknesses
 
 - The repair stages on the routed databases destroy every signal wire and
-  route again from the guides. A first pass that keeps the untouched nets'
-  wires stood at 506,991 violations after 30% on the tile and 245,280 after
-  20% on the cluster (runs `tile_eco_1`, `cluster_eco_1`). A repair therefore
-  costs a full detailed route, and the route can undo part of it: the tile's
-  new route lengthened one crossbar select net to 532 ps of slew.
-- The cluster's repair run was stopped in its second route pass (12,131
-  violations after the first), so the cluster's files are still those of
-  `cluster_final_1`, with 1,419 router violations after two capped passes and
-  the misses that follow from them.
-- The cluster's `pclk` reaches 617.3 ps at the top's own registers, whose
-  LVT balance chains slow down more than the tiles' SLVT trees at the slow
-  corner; the repair stage turns them SLVT (585.0 ps for the latest group in
-  its run), but that database did not reach the finish. Skew across the
-  cluster, with common path pessimism removed, is 192.4 ps, and 126 ps
-  between tiles alone: the tiles' trees have 70 ps with derates (60 planned)
-  and the trunk arrivals at the tile pins spread over 19 ps (10 planned).
-- The cluster's reset synchronizer output fans out over the whole strip; the
-  worst setup path in func mode (-3.7 ps) runs from it to slice 0.
+  route again from the guides. A route that keeps the untouched nets' wires
+  blows up on this router version even for a small change: 541,873
+  violations after 30% of the first pass with only 20 nets touched on the
+  tile (run `tile_eco_2`), 506,991 and 245,280 with larger changes (runs
+  `tile_eco_1`, `cluster_eco_1`). A repair therefore costs a full detailed
+  route (3 h 13 min on twelve threads for the cluster), and the route can
+  undo part of it: the tile's slew miss and the cluster's hold and slew
+  misses came from the new routes after repairs made on the old ones. What
+  can be done in place, threshold swaps, is done by the swap stages.
+- Skew across the cluster, with common path pessimism removed, is 148.3 ps
+  against 100 ps: the top's own registers are balanced to the tiles at the
+  fast corner, and at the slow corner their latest group arrives at 587.9 ps
+  while the earliest tile register sees 434.0 ps. Each tile holds 65 ps with
+  derates (60 planned). A balance made at the slow corner, or SLVT balance
+  chains from the start, must come with a new tree and route.
+- The cluster's top has 27,190 cells of its own against the requirements'
+  estimate of 14,000, 1,987 of them hold buffers from the repair stage's
+  10 ps margin.
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
   would need (run `tile_mutants_3`).
