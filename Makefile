@@ -25,7 +25,10 @@ cluster_rtl := $(shell python3 scripts/rtl_files.py brezice_cluster)
 platform := $(FLOW_HOME)/platforms/asap7
 gate_liberty := $(addprefix build/flow/liberty/,$(notdir \
   $(wildcard $(platform)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_*.lib)))
-common := $(wildcard flow/common/*.tcl) $(gate_liberty)
+# The repair procedures serve only the stages on the routed database, so a
+# change to them leaves the earlier stages as they are.
+eco_procs := flow/common/eco.tcl
+common := $(filter-out $(eco_procs),$(wildcard flow/common/*.tcl)) $(gate_liberty)
 constraints := $(wildcard constraints/brezice_tile_*.sdc)
 kit_files := $(wildcard $(platform)/lef/asap7_tech_1x_201209.lef \
   $(platform)/lef/asap7sc7p5t_28_*_1x_220121a.lef \

@@ -49,26 +49,32 @@ $(TILE)/5_1_grt.odb: $(STAMPS)/tile_grt
 	@grep -E 'GRT-0096|total overflow|Total' $(TILE)/logs/5_1_grt.log | tail -4
 
 # detailed route
+# TILE_ROUTE_PASSES is the router's last iteration, counted from 0. The thread
+# count is pinned, because the route repeats exactly only at a fixed count.
+TILE_ROUTE_PASSES ?= 64
+TILE_ROUTE_THREADS ?= 12
+TILE_FIRST_ROUTE_PASSES ?= $(if $(filter 1,$(TILE_ECO)),1,$(TILE_ROUTE_PASSES))
 tile-route: $(TILE)/5_2_route.odb
 
 $(STAMPS)/tile_route: FORCE $(TILE)/5_1_grt.odb flow/tile/5_2_route.tcl $(common) $(TILE_SDC)
-	$(call stamp,$^,TILE_SDC)
+	$(call stamp,$^,TILE_SDC TILE_FIRST_ROUTE_PASSES TILE_ROUTE_THREADS)
 
 $(TILE)/5_2_route.odb: $(STAMPS)/tile_route
-	$(call openroad,$(TILE),flow/tile/5_2_route.tcl,5_2_route,$(TILE_SDC))
+	$(call openroad,$(TILE),flow/tile/5_2_route.tcl,5_2_route,$(TILE_SDC),ROUTE_PASSES=$(TILE_FIRST_ROUTE_PASSES) \
+	  ROUTE_THREADS=$(TILE_ROUTE_THREADS))
 	@grep '^detailed route:' $(TILE)/logs/5_2_route.log
 
 # repair on the routed tile
 # Slew, setup and hold are repaired on extracted parasitics, the inputs get
 # their port buffers, and the tile is routed again from its guides.
-TILE_ECO_THREADS ?= 6
 tile-eco: $(TILE)/5_3_eco.odb
 
-$(STAMPS)/tile_eco: FORCE $(TILE)/5_2_route.odb flow/tile/5_3_eco.tcl $(common) $(TILE_SDC) $(constraints)
-	$(call stamp,$^,TILE_SDC HOLD_MARGIN TILE_ECO_THREADS)
+$(STAMPS)/tile_eco: FORCE $(TILE)/5_2_route.odb flow/tile/5_3_eco.tcl $(common) $(eco_procs) $(TILE_SDC) $(constraints)
+	$(call stamp,$^,TILE_SDC HOLD_MARGIN TILE_ROUTE_PASSES TILE_ROUTE_THREADS)
 
 $(TILE)/5_3_eco.odb: $(STAMPS)/tile_eco
-	$(call openroad,$(TILE),flow/tile/5_3_eco.tcl,5_3_eco,$(TILE_SDC),HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_THREADS=$(TILE_ECO_THREADS))
+	$(call openroad,$(TILE),flow/tile/5_3_eco.tcl,5_3_eco,$(TILE_SDC),HOLD_MARGIN=$(HOLD_MARGIN) \
+	  ROUTE_PASSES=$(TILE_ROUTE_PASSES) ROUTE_THREADS=$(TILE_ROUTE_THREADS))
 	@grep -E '^(before|after|eco):' $(TILE)/logs/5_3_eco.log
 
 # threshold swaps on the repaired route
@@ -76,7 +82,7 @@ $(TILE)/5_3_eco.odb: $(STAMPS)/tile_eco
 # wire moves and the extracted parasitics still hold.
 tile-swap: $(TILE)/5_4_swap.odb
 
-$(STAMPS)/tile_swap: FORCE $(TILE)/5_3_eco.odb flow/tile/5_4_swap.tcl $(common) $(TILE_SDC) $(constraints)
+$(STAMPS)/tile_swap: FORCE $(TILE)/5_3_eco.odb flow/tile/5_4_swap.tcl $(common) $(eco_procs) $(TILE_SDC) $(constraints)
 	$(call stamp,$^,TILE_SDC)
 
 $(TILE)/5_4_swap.odb: $(STAMPS)/tile_swap

@@ -162,7 +162,7 @@ CLUSTER_ECO ?= 1
 CLUSTER_ECO_HOLD_MARGIN ?= 10
 cluster-eco: $(CLUSTER)/5_3_eco.odb
 
-$(STAMPS)/cluster_eco: FORCE $(CLUSTER)/5_2_route.odb flow/cluster/5_3_eco.tcl $(cluster_common) $(common) \
+$(STAMPS)/cluster_eco: FORCE $(CLUSTER)/5_2_route.odb flow/cluster/5_3_eco.tcl $(cluster_common) $(common) $(eco_procs) \
     $(CLUSTER_SDC) $(cluster_constraints)
 	$(call stamp,$^ $(tile_views),CLUSTER_SDC CLUSTER_ECO_HOLD_MARGIN CLUSTER_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
 
@@ -176,7 +176,7 @@ $(CLUSTER)/5_3_eco.odb: $(STAMPS)/cluster_eco
 # wire moves and the extracted parasitics still hold.
 cluster-swap: $(CLUSTER)/5_4_swap.odb
 
-$(STAMPS)/cluster_swap: FORCE $(CLUSTER)/5_3_eco.odb flow/cluster/5_4_swap.tcl $(cluster_common) $(common) \
+$(STAMPS)/cluster_swap: FORCE $(CLUSTER)/5_3_eco.odb flow/cluster/5_4_swap.tcl $(cluster_common) $(common) $(eco_procs) \
     $(CLUSTER_SDC) $(cluster_constraints)
 	$(call stamp,$^ $(tile_views),CLUSTER_SDC)
 

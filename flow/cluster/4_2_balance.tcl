@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clock_cell BUFx4_ASAP7_75t_L
+set clock_cell BUFx4_ASAP7_75t_SL
 
 # midway between the early and the late arrival, as the port budgets count it
 proc clock_middle {pin clock corner} {
@@ -224,7 +224,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 
 # delay behind each mux
 # A chain of buffers between each mux and its branches brings the mean
-# arrival of its registers to the target. Each BUFx4 adds about 25 ps at the
+# arrival of its registers to the target. Each BUFx4 adds about 20 ps at the
 # slow corner, and the step of each chain is measured again after every pass.
 proc mux_means {corner} {
   estimate_parasitics -placement
@@ -254,7 +254,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     if {[dict exists $added $mux] && [dict get $added $mux] > 0} {
       dict set chain_step $mux [expr {($arrival - [dict get $previous $mux]) / [dict get $added $mux]}]
     } elseif {![dict exists $chain_step $mux]} {
-      dict set chain_step $mux [expr {$balance_corner eq "slow" ? 25e-12 : 13e-12}]
+      dict set chain_step $mux [expr {$balance_corner eq "slow" ? 20e-12 : 12e-12}]
     }
     set count [expr {int(round(($target - $arrival) / [dict get $chain_step $mux]))}]
     dict set previous $mux $arrival

@@ -33,11 +33,34 @@ proc eco_legalize {block before} {
       lappend locked $inst
     }
   }
+  set wanted {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      dict set wanted [$inst getName] [$inst getLocation]
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   connect_supplies
+
+  # legalization displacement of the changed cells
+  # A new buffer pushed far from where the repair put it lengthens the nets
+  # that the repair sized it for.
+  set dbu [$block getDbUnitsPerMicron]
+  set farthest 0
+  set far 0
+  dict for {name location} $wanted {
+    lassign $location x y
+    lassign [[$block findInst $name] getLocation] new_x new_y
+    set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 5} {
+      incr far
+    }
+  }
+  puts [format "eco: legalization moved %d cells by more than 5 um, farthest %.1f um" $far $farthest]
 
   set changed_nets {}
   set changed 0
@@ -120,12 +143,60 @@ proc eco_same_footprints {block before} {
   puts "eco: $swapped cells swapped in place"
 }
 
+# hold by threshold swaps in place
+# Each cell on the data path of a hold miss at the fast corner turns one
+# flavour slower where its setup slack leaves room, so no wire changes. The
+# route from the guides lays the clock wires anew, so a path repaired on the
+# route before it can miss again by a few picoseconds.
+# The setup room is in ps, the SDC's unit.
+proc eco_hold_swap {setup_room} {
+  set slower {SL L L R}
+  set swapped 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # The paths are read in full before any swap, since a swap rebuilds the
+    # timing graph under them.
+    set drivers [dict create]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_driver] && ![$pin is_top_level_port]} {
+          dict set drivers [get_full_name $pin] 1
+        }
+      }
+    }
+    set targets [dict create]
+    foreach name [dict keys $drivers] {
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base tag]
+          || ![dict exists $slower $tag]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack >= $setup_room} {
+        dict set targets [$inst getName] $base[dict get $slower $tag]
+      }
+    }
+    set block [ord::get_db_block]
+    dict for {name target} $targets {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $target]
+    }
+    incr swapped [dict size $targets]
+    if {[dict size $targets] == 0} {
+      break
+    }
+  }
+  puts "eco: $swapped cells on hold paths swapped one flavour slower"
+}
+
 # threshold swaps on a routed database
 # The scan enable tree goes SLVT, since in capture mode scan_en must reach
-# every clock gate and tile within the 2.5 ns phase window, and setup paths
-# are repaired by swaps alone. The wires stay as routed, so the parasitics
-# that the repair stage extracted after its route still hold. Extraction in
-# this session would drop the router's patches from the database it writes.
+# every clock gate and tile within the 2.5 ns phase window, and setup and
+# hold paths are repaired by swaps alone. The wires stay as routed, so the
+# parasitics that the repair stage extracted after its route still hold.
+# Extraction in this session would drop the router's patches from the
+# database it writes.
 proc eco_swap_stage {block design_dir} {
   foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/5_3_eco_after.spef
@@ -138,6 +209,7 @@ proc eco_swap_stage {block design_dir} {
 
   eco_vt_swap $block [eco_buffer_tree [$block findBTerm scan_en]] SL
   repair_timing -setup -sequence vt_swap -repair_tns 100
+  eco_hold_swap 40
   eco_same_footprints $block $before
   write_db $design_dir/5_4_swap.odb
 
@@ -148,14 +220,18 @@ proc eco_swap_stage {block design_dir} {
 }
 
 # repair on extracted parasitics
-# Slew is repaired to the limit less 10%, since extraction reads higher than
-# the global route's estimate. HB1xp67 is freed for hold, as in the flow.
+# Slew is repaired to the limit less 20%, since the route from the guides that
+# follows lays every wire anew. At 10% five crossbar select pins of the tile
+# and 50 scan enable pins of the cluster came out over the limit after it.
+# Slew is repaired once more after the hold buffers, which load the nets they
+# split. HB1xp67 is freed for hold, as in the flow.
 proc eco_repair {hold_margin} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100
   unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
   set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+  repair_design -slew_margin 20 -cap_margin 20
 }
 
 # detailed route from the guides

@@ -10,14 +10,15 @@ source flow/common/rc.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Detailed routing is the longest stage by far, so it takes eight threads.
-set_thread_count 8
+set_thread_count $::env(ROUTE_THREADS)
 
 # detailed route
 # Signals stay on M2 to M6, as set above, because the cluster routes over the
-# tile on M7.
+# tile on M7. When the repair stage follows, it routes every net again from
+# the guides, so this route stops after two passes and serves only the
+# repair's extraction.
 detailed_route -output_drc $design_dir/reports/5_2_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(ROUTE_PASSES) -verbose 1
 write_db $design_dir/5_2_route.odb
 
 set violations [detailed_route_num_drvs]

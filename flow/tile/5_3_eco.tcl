@@ -92,4 +92,4 @@ eco_repair $::env(HOLD_MARGIN)
 eco_legalize $block $before
 global_route -end_incremental
 
-eco_route $block $design_dir $::env(ROUTE_THREADS) 64
+eco_route $block $design_dir $::env(ROUTE_THREADS) $::env(ROUTE_PASSES)
