@@ -248,3 +248,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing and LVS pass; drc not ended)
      -
+   * - `cluster_balance_1 <cluster_balance_1.rst>`_
+     - cluster
+     - bf50c08 and the next commit
+     - clock tree and balance, four trials on placement parasitics
+     -
+     -
+     -
+     -
+     -
+     -

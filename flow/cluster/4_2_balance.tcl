@@ -129,27 +129,25 @@ foreach inst [$block getInsts] {
 
 # target
 # The tiles' registers sit behind the trunk and the tile's own tree. The
-# top's registers are brought to the same mean arrival, because the port
-# budgets count from the mean arrival at the top's registers, and the tiles'
-# port timing was closed against their own registers. The tile's latency is
-# the middle of its earliest and latest register in its view. The match is
-# made at the fast corner when there is a fast view, because hold at the
-# ports leaves a window of about 8 ps either side there, and setup at the
-# slow corner has more room.
+# top's registers are brought to the same mean arrival at the slow corner,
+# where the skew limit applies. The tile's latency is the middle of its
+# earliest and latest register in its slow view. The top's chains slow down
+# more between the corners than the trunk, which is mostly wire, so at the
+# fast corner the top's registers then sit about 21 ps ahead of the tiles'.
+# The port budgets count from the mean arrival at the top's registers, so
+# hold at the ports loses those 21 ps and the hold repair takes them up.
+# Matched at the fast corner instead, the top's registers came 72 ps after
+# the tiles' at the slow corner and the skew across the cluster read 148 ps.
 set balance_corner slow
 set tile_latency [expr {$::env(TILE_CLOCK_LATENCY) * 1e-12}]
-foreach corner {slow fast} {
-  set view $::env(TILE_VIEWS)/brezice_tile_$corner.lib
-  if {![file exists $view]} {
-    continue
-  }
+set view $::env(TILE_VIEWS)/brezice_tile_slow.lib
+if {[file exists $view]} {
   set text [read [open $view]]
   set pattern {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
   set start [string first {pin("pclk")} $text]
   if {$start >= 0 && [regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]
       && [regexp -start $start [format $pattern min] $text -> tree_min]
       && [regexp -start $start [format $pattern max] $text -> tree_max]} {
-    set balance_corner $corner
     set tile_latency [expr {($tree_min + $tree_max) / 2 * ($unit eq "ps" ? 1e-12 : 1e-9)}]
   }
 }
@@ -254,7 +252,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     if {[dict exists $added $mux] && [dict get $added $mux] > 0} {
       dict set chain_step $mux [expr {($arrival - [dict get $previous $mux]) / [dict get $added $mux]}]
     } elseif {![dict exists $chain_step $mux]} {
-      dict set chain_step $mux [expr {$balance_corner eq "slow" ? 20e-12 : 12e-12}]
+      dict set chain_step $mux 20e-12
     }
     set count [expr {int(round(($target - $arrival) / [dict get $chain_step $mux]))}]
     dict set previous $mux $arrival
