@@ -258,3 +258,23 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `tile_eco_3 <tile_eco_3.rst>`_
+     - tile
+     - bf50c08
+     - rebuilt from synthesis; first route capped, repair at a 20% slew margin, route from the guides, swaps, GDS and views
+     - +7.1 (extracted, flow constraints)
+     -
+     - +2.6
+     - 0
+     - 0
+     - 5,459 (cells), 5,493 with taps
+   * - `tile_signoff_4 <tile_signoff_4.rst>`_
+     - tile
+     - bf4b14e (files of tile_eco_3)
+     - whole sign-off run, SIGNOFF PASS
+     - +7.1 (func), +80.5 (capture)
+     - 0
+     - +3.1
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,459 (cells)

@@ -10,24 +10,22 @@ eight tiles in a row along the PHY edge and adds the AHB-Lite register file
 for all 32 links, the shared timeout prescaler, the reset synchronizers and
 the interrupt. Modes are functional, scan shift and scan capture.
 
-![routed tile](runs/tile_eco_1.png)
+![routed tile](runs/tile_eco_3.png)
 
-The routed tile (run `tile_eco_1`): lane columns in the south, the crossbar
+The routed tile (run `tile_eco_3`): lane columns in the south, the crossbar
 (orange) at both ends of the band above them, the LTSSM bank and consensus
 arbiter (purple) at its centre, the tile's own registers along the north edge.
 
-The design is not signed off. The tile's whole sign-off run
-(`tile_signoff_3`, on the files of `tile_eco_2`) ends SIGNOFF OPEN: every
-check passes except slew on five crossbar select pins (worst 532 ps against
-320 ps), which stands on the pending list. Setup is met in every mode after
-the scan enable tree was swapped to SLVT in place. The cluster's repair
-stage routed it again from the guides to no violation (run `cluster_eco_2`),
-and sign-off in parts on those files (`cluster_signoff_2`) failed only hold
-on one endpoint in shift and capture mode (-12.0 ps) and slew on 50 scan
-enable pins of slice 2, both on the pending list. Its drc and the timing
-audits (sdc, exceptions, clocks, constrained) did not finish before the
-machine was replaced, so the cluster has no verdict. Across the hierarchy
-the `pclk` skew is 148.3 ps against 100 ps.
+The design is not signed off. The tile passes: its whole sign-off run
+(`tile_signoff_4`, on the files of `tile_eco_3`, rebuilt from synthesis)
+ends SIGNOFF PASS, and the project's own checks pass on the same files. The
+cluster has no verdict. Its last routed files (`cluster_eco_2`) routed with
+no violation and failed sign-off, run in parts, only on hold at one
+endpoint (-12.0 ps) and slew on 50 scan enable pins of slice 2; their drc and
+timing audits never finished, and across the hierarchy the `pclk` skew read
+148.3 ps against 100 ps. Those files were lost with the machine they were
+built on. The cluster's clock balance has since been changed for the skew
+(run `cluster_balance_1`), and the cluster has not been routed with it.
 `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
@@ -37,19 +35,19 @@ the `pclk` skew is 148.3 ps against 100 ps.
 | receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | bench workload runs, f317ab8 |
 | transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | bench workload runs, f317ab8 |
 | receive latency, `rx_latency_cycles` | at most 6 | 5 | bench workload runs, f317ab8 |
-| tile setup, slow corner, extracted | met in every mode | met: func +9.0 ps, capture +66.9 ps, shift +1,366.8 ps | tile_signoff_3, 719af4a |
-| tile hold, fast and slow corners | met in every mode | met, +2.7 ps worst | tile_signoff_3, 719af4a |
-| tile slew | at most 320 ps | 532 ps, 5 crossbar pins over (337 before the repair) | tile_signoff_3, 719af4a |
-| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 309.4 ps, with the buffer on the `pclk` port | tile_eco_1, 31ba1cb |
-| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 69.8 ps | tile_eco_1, 31ba1cb |
-| tile utilization | 57% | 55.28% routed (57.02% in the 142.02 x 71.01 um outline given at freeze, 56.6% in 142.56 x 71.28 um) | tile_eco_1, 31ba1cb |
-| SLVT share | at most 32% | 4.96% routed | tile_eco_2, 719af4a |
-| hold-buffer area | at most 8% | 3.07% routed | tile_eco_1, 31ba1cb |
-| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass | tile_signoff_3, 719af4a |
-| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_eco_2, fa11341 |
+| tile setup, slow corner, extracted | met in every mode | met: func +7.1 ps, capture +80.5 ps, shift +1,403.8 ps | tile_signoff_4, bf4b14e |
+| tile hold, fast and slow corners | met in every mode | met, +3.1 ps worst | tile_signoff_4, bf4b14e |
+| tile slew | at most 320 ps | met (532 ps on 5 pins in tile_signoff_3, before the 20% repair margin) | tile_signoff_4, bf4b14e |
+| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 308.9 ps, with the buffer on the `pclk` port | tile_eco_3, bf50c08 |
+| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 70.7 ps | tile_eco_3, bf50c08 |
+| tile utilization | 57% | 55.31% routed (57.02% in the 142.02 x 71.01 um outline given at freeze, 56.6% in 142.56 x 71.28 um) | tile_eco_3, bf50c08 |
+| SLVT share | at most 32% | 4.94% routed | tile_eco_3, bf50c08 |
+| hold-buffer area | at most 8% | 3.05% routed | tile_eco_3, bf50c08 |
+| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass (DRC on 36 of 120 windows) | tile_signoff_4, bf4b14e |
+| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_eco_3, bf50c08 |
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
-| static IR drop of the tile, functional | 0.4% share | VSS 0.347%, VDD 0.307% | tile_signoff_3, 719af4a |
+| static IR drop of the tile, functional | 0.4% share | VSS 0.34%, VDD 0.32% | tile_signoff_4, bf4b14e |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
@@ -60,7 +58,7 @@ the `pclk` skew is 148.3 ps against 100 ps.
 | cluster setup and hold (sign-off) | met in every mode | setup met in every mode; hold met in func, -12.0 ps at FF in shift and capture (one endpoint in slice 0) | cluster_signoff_2, fa11341 |
 | cluster SLVT share and hold buffers | at most 32% and 8% | 4.69% and 3.25% for the whole cluster (top alone 1.73% and 5.30%) | cluster_eco_2, fa11341 |
 | static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_2, fa11341 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.055%; cluster VDD 0.276%, VSS 0.320% | tile_eco_2, cluster_eco_2, fa11341 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_eco_3, bf50c08); cluster VDD 0.276%, VSS 0.320% (cluster_eco_2, fa11341) | tile_eco_3, cluster_eco_2 |
 | cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_eco_2, fa11341 |
 
 ## Using it
@@ -72,7 +70,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (61 min from a fresh clone at 83709b9, run at low priority beside a routing run) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (62 min from a fresh clone at 209ee12, run at low priority beside a routing run) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
 | `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS with the repair stage on the routed cluster and its threshold swaps in place (`CLUSTER_ECO=0` leaves both out). With the repair stage the first route stops after two passes, since the repair routes every net again |
@@ -81,9 +79,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
 
 Open items stand in `signoff/pending`, each with its figure and run. The
-tile's row comes from its sign-off run `tile_signoff_3`, on the files of
-`tile_eco_2`, and the cluster's from `cluster_signoff_2`, on the files of
-`cluster_eco_2`.
+tile has none since `tile_signoff_4`. The cluster's rows come from
+`cluster_signoff_2`, on the files of `cluster_eco_2`.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
@@ -102,9 +99,11 @@ this pass still use 144.18 x 72.09 um.
   tile (run `tile_eco_2`), 506,991 and 245,280 with larger changes (runs
   `tile_eco_1`, `cluster_eco_1`). A repair therefore costs a full detailed
   route (3 h 13 min on twelve threads for the cluster), and the route can
-  undo part of it: the tile's slew miss and the cluster's hold and slew
-  misses came from the new routes after repairs made on the old ones. What
-  can be done in place, threshold swaps, is done by the swap stages.
+  undo part of it: the cluster's hold and slew misses of `cluster_eco_2` came
+  from the new route after repairs made on the old one. Slew is now repaired
+  to 20% under the limit, which held on the tile (run `tile_eco_3`), and what
+  can be done in place, threshold swaps for setup and hold, is done by the
+  swap stages.
 - Skew across the cluster, with common path pessimism removed, is 148.3 ps
   against 100 ps: the top's own registers are balanced to the tiles at the
   fast corner, and at the slow corner their latest group arrives at 587.9 ps
