@@ -97,6 +97,14 @@ $(CASES)/cluster_floating_supply.txt: $(STAMPS)/case_cluster_floating_supply
 # one and is otherwise the routed tile's measured figure.
 TILE_CLOCK_LATENCY ?= 333
 
+# How far the top's registers are set after the tiles' at the slow corner, in
+# ps. The top's chains gain about 24 ps more than the tiles' trees between the
+# fast and the slow corner, so a match at the slow corner leaves the top's
+# registers ahead at the fast corner, and the port budgets, which count from
+# them, lose that much hold. 16 ps keeps them within 8 ps at the fast corner
+# (run cluster_balance_1).
+TOP_CLOCK_OFFSET ?= 16
+
 cluster-cts: $(CLUSTER)/4_cts.odb
 
 $(STAMPS)/cluster_tree: FORCE $(CLUSTER)/3_place.odb flow/cluster/4_1_cts.tcl flow/cluster/trunk.tcl $(cluster_common) \
@@ -108,10 +116,11 @@ $(CLUSTER)/4_1_cts.odb: $(STAMPS)/cluster_tree
 	@grep -E '^trunk|^tree' $(CLUSTER)/logs/4_1_cts.log
 
 $(STAMPS)/cluster_balance: FORCE $(CLUSTER)/4_1_cts.odb flow/cluster/4_2_balance.tcl $(cluster_common) $(common) $(cluster_constraints)
-	$(call stamp,$^,TILE_CLOCK_LATENCY)
+	$(call stamp,$^,TILE_CLOCK_LATENCY TOP_CLOCK_OFFSET)
 
 $(CLUSTER)/4_2_balance.odb: $(STAMPS)/cluster_balance
-	$(call openroad,$(CLUSTER),flow/cluster/4_2_balance.tcl,4_2_balance,$(CLUSTER_SDC),$(cluster_env) TILE_CLOCK_LATENCY=$(TILE_CLOCK_LATENCY))
+	$(call openroad,$(CLUSTER),flow/cluster/4_2_balance.tcl,4_2_balance,$(CLUSTER_SDC),$(cluster_env) TILE_CLOCK_LATENCY=$(TILE_CLOCK_LATENCY) \
+	  TOP_CLOCK_OFFSET=$(TOP_CLOCK_OFFSET))
 	@grep -E '^trunk|^target|pass' $(CLUSTER)/logs/4_2_balance.log
 
 $(STAMPS)/cluster_cts: FORCE $(CLUSTER)/4_2_balance.odb flow/cluster/4_3_repair.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)

@@ -73,12 +73,72 @@ keeps the fast corner matched, but leaves 141.9 ps. C was dropped, since each
 mux serves slices up to 450 um away and its branches alone are longer than a
 tile's tree.
 
+With the routed tile's views
+----------------------------
+
+The cluster was then placed and its trees built with the views of the
+signed-off tile (``tile_eco_3``), in the flow's own build. Tiles' mean
+arrival: 501.3 ps slow, 345.7 ps fast. The earliest tile register reads
+462.6 ps at the slow corner and the tiles alone spread 77.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance
+     - top's mean, slow / fast, against the tiles'
+     - spread at the slow corner
+     - repair after the tree
+   * - slow match, chain step measured after each pass
+     - +19.8 / -13.2
+     - 121.0
+     -
+   * - slow match, fixed 20 ps step
+     - -5.1 / -29.1
+     - 84.7
+     - 4,742 hold endpoints, 6,226 hold buffers; the top's own hold buffers
+       9.13% of its area (limit 8%), 29,887 cells of its own (locked limit
+       28,000)
+   * - BUFx12f chains with 40 um hops
+     - +33.8 / +7.2 (overshot)
+     -
+     -
+   * - BUFx12f chains with 80 um hops
+     - +41.4 / +18.3 (overshot)
+     -
+     -
+   * - slow match plus 16 ps, fixed step
+     - +15.7 / -15.8
+     - 106.3
+     - 1,647 hold endpoints, 2,023 hold buffers; 3.16% of the top's area,
+       25,691 cells of its own
+
+The measured step overshot because the first buffers behind a mux take its
+wire off the mux and add less than the later ones; the balance now divides by
+a fixed 20 ps. At every balance the top's registers move about 24 ps
+further from the tiles between the fast and the slow corner, and chains of
+BUFx12f with wire between them (trunk-like, tried because the trunk is
+mostly wire) moved them as much, so the difference does not come from the
+chains' cells. Because the port budgets count from the mean arrival at the
+top's registers, every picosecond that the top runs ahead at the fast corner
+is lost by hold on the ports into the tiles, and the repair of 29 ps took the
+top over its hold-buffer and cell limits.
+
+The slow match plus 16 ps is the balance kept (``TOP_CLOCK_OFFSET``). Its
+spread of 106.3 ps carries no credit for the shared trunk, which sign-off's
+skew takes off. The global route of the slow-match build had no overflow,
+setup +24.8 ps and hold +2.4 ps after 535 more hold buffers. No routed
+cluster has been built with either balance.
+
+Left to do: hold at the ports could be budgeted inside the tile, whose own
+repair would then absorb a top that runs ahead at the fast corner, so that
+the balance can match exactly at the slow corner (spread 84.7 ps). That
+needs the tile built again.
+
 Change
 ------
 
 ``flow/cluster/4_1_cts.tcl`` builds the top's trees from SLVT BUFx12 and
-``flow/cluster/4_2_balance.tcl`` inserts SLVT BUFx4, matched at the slow
-corner (commits bf50c08 and the one that adds this record). These are
-placement estimates with the tile's clock-tree views; the routed cluster has
-not been built with the change, so the skew across the cluster after routing
-is not yet measured.
+``flow/cluster/4_2_balance.tcl`` inserts SLVT BUFx4 with a fixed step,
+matched at the slow corner plus ``TOP_CLOCK_OFFSET`` (16 ps). All figures
+here rest on placement parasitics; the skew across the routed cluster is not
+yet measured.

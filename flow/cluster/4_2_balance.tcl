@@ -129,15 +129,16 @@ foreach inst [$block getInsts] {
 
 # target
 # The tiles' registers sit behind the trunk and the tile's own tree. The
-# top's registers are brought to the same mean arrival at the slow corner,
-# where the skew limit applies. The tile's latency is the middle of its
-# earliest and latest register in its slow view. The top's chains slow down
-# more between the corners than the trunk, which is mostly wire, so at the
-# fast corner the top's registers then sit about 21 ps ahead of the tiles'.
-# The port budgets count from the mean arrival at the top's registers, so
-# hold at the ports loses those 21 ps and the hold repair takes them up.
-# Matched at the fast corner instead, the top's registers came 72 ps after
-# the tiles' at the slow corner and the skew across the cluster read 148 ps.
+# top's registers are brought to their mean arrival at the slow corner, where
+# the skew limit applies, plus a small offset. The tile's latency is the
+# middle of its earliest and latest register in its slow view. Between the
+# fast and the slow corner the top's chains gain about 24 ps more than the
+# trunk and the tiles' trees, so at an exact match the top's registers run
+# 24 to 29 ps ahead at the fast corner. The port budgets count from the mean
+# arrival at the top's registers, so hold at the ports lost that much, and
+# its repair took the top's hold buffers to 9.1% of its area. The offset
+# keeps them within about 8 ps at the fast corner. Matched at the fast corner
+# instead, the skew across the cluster read 148 ps.
 set balance_corner slow
 set tile_latency [expr {$::env(TILE_CLOCK_LATENCY) * 1e-12}]
 set view $::env(TILE_VIEWS)/brezice_tile_slow.lib
@@ -155,7 +156,7 @@ if {[file exists $view]} {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set trunk [lmap pin [get_pins -hierarchical u_tile*/pclk] {clock_middle $pin pclk $balance_corner}]
-set target [expr {[mean $trunk] + $tile_latency}]
+set target [expr {[mean $trunk] + $tile_latency + $::env(TOP_CLOCK_OFFSET) * 1e-12}]
 puts [format "trunk pclk, %s corner: tile pins %.1f to %.1f ps, tile latency %.1f ps, target %.1f ps" \
   $balance_corner [expr {[tcl::mathfunc::min {*}$trunk] * 1e12}] [expr {[tcl::mathfunc::max {*}$trunk] * 1e12}] \
   [expr {$tile_latency * 1e12}] [expr {$target * 1e12}]]
@@ -223,7 +224,10 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # delay behind each mux
 # A chain of buffers between each mux and its branches brings the mean
 # arrival of its registers to the target. Each BUFx4 adds about 20 ps at the
-# slow corner, and the step of each chain is measured again after every pass.
+# slow corner, and each pass adds what the remaining difference calls for.
+# The step is not measured from the pass before: the first buffers behind a
+# mux also take its wire off the mux, so they add less than the later ones,
+# and a step measured on them overshot the target by 31 ps.
 proc mux_means {corner} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -241,22 +245,13 @@ proc mux_means {corner} {
   dict map {mux values} $arrivals {mean $values}
 }
 
-set chain_step [dict create]
-set added [dict create]
-set previous [dict create]
+set chain_step 20e-12
 for {set pass 0} {$pass < 8} {incr pass} {
   set changed 0
   set summary {}
   dict for {mux arrival} [mux_means $balance_corner] {
     lappend summary [format "%s %.1f" [string map {g_group {} .u_ { } _mux.u_mux {}} $mux] [expr {$arrival * 1e12}]]
-    if {[dict exists $added $mux] && [dict get $added $mux] > 0} {
-      dict set chain_step $mux [expr {($arrival - [dict get $previous $mux]) / [dict get $added $mux]}]
-    } elseif {![dict exists $chain_step $mux]} {
-      dict set chain_step $mux 20e-12
-    }
-    set count [expr {int(round(($target - $arrival) / [dict get $chain_step $mux]))}]
-    dict set previous $mux $arrival
-    dict set added $mux [expr {max($count, 0)}]
+    set count [expr {int(round(($target - $arrival) / $chain_step))}]
     if {$count > 0} {
       set output [[sta::find_instance $mux] find_pin Y]
       for {set index 0} {$index < $count} {incr index} {

@@ -104,15 +104,20 @@ this pass still use 144.18 x 72.09 um.
   to 20% under the limit, which held on the tile (run `tile_eco_3`), and what
   can be done in place, threshold swaps for setup and hold, is done by the
   swap stages.
-- Skew across the cluster, with common path pessimism removed, is 148.3 ps
-  against 100 ps: the top's own registers are balanced to the tiles at the
-  fast corner, and at the slow corner their latest group arrives at 587.9 ps
-  while the earliest tile register sees 434.0 ps. Each tile holds 65 ps with
-  derates (60 planned). A balance made at the slow corner, or SLVT balance
-  chains from the start, must come with a new tree and route.
-- The cluster's top has 27,190 cells of its own against the requirements'
-  estimate of 14,000, 1,987 of them hold buffers from the repair stage's
-  10 ps margin.
+- Skew across the cluster, with common path pessimism removed, read
+  148.3 ps against 100 ps on the last routed cluster, whose top was balanced
+  to the tiles at the fast corner. The balance now matches at the slow
+  corner plus 16 ps, with SLVT trees: 106.3 ps on placement parasitics,
+  before the credit for the shared trunk (run `cluster_balance_1`). The top's
+  registers run about 24 ps further ahead of the tiles at the fast corner than
+  at the slow one, and the port budgets count from them, so an exact slow
+  match (84.7 ps) cost hold at the ports: 6,226 hold buffers, 9.13% of the
+  top's area against 8%. Budgeting that hold inside the tile would free the
+  match, and needs the tile built again. The cluster has not been routed
+  with either balance.
+- The cluster's top had 27,190 cells of its own in `cluster_eco_2` against
+  the requirements' estimate of 14,000 (locked limit 28,000), 1,987 of them
+  hold buffers from the repair stage's 10 ps margin.
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
   would need (run `tile_mutants_3`).
