@@ -101,8 +101,9 @@ TILE_CLOCK_LATENCY ?= 333
 # ps. The top's chains gain about 24 ps more than the tiles' trees between the
 # fast and the slow corner, so a match at the slow corner leaves the top's
 # registers ahead at the fast corner, and the port budgets, which count from
-# them, lose that much hold. 16 ps keeps them within 8 ps at the fast corner
-# (run cluster_balance_1).
+# them, lose that much hold. With 16 ps they run about 16 ps ahead, and the
+# repair needs 2,023 hold buffers against 6,226 at an exact match, which took
+# the top over its hold-buffer limit (run cluster_balance_1).
 TOP_CLOCK_OFFSET ?= 16
 
 cluster-cts: $(CLUSTER)/4_cts.odb

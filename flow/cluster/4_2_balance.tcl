@@ -137,8 +137,8 @@ foreach inst [$block getInsts] {
 # 24 to 29 ps ahead at the fast corner. The port budgets count from the mean
 # arrival at the top's registers, so hold at the ports lost that much, and
 # its repair took the top's hold buffers to 9.1% of its area. The offset
-# keeps them within about 8 ps at the fast corner. Matched at the fast corner
-# instead, the skew across the cluster read 148 ps.
+# halves that lead. Matched at the fast corner instead, the skew across the
+# cluster read 148 ps.
 set balance_corner slow
 set tile_latency [expr {$::env(TILE_CLOCK_LATENCY) * 1e-12}]
 set view $::env(TILE_VIEWS)/brezice_tile_slow.lib
