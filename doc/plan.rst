@@ -831,6 +831,15 @@ late on those branches add 2 x 9 = 18 ps. The tile keeps 60 ps of skew with
 derates, and the cluster then has 60 + 10 + 18 = 88 ps against 100 ps. Each of
 the four group trees in the tile is balanced from the tile's centre.
 
+The top's own registers hang from four clock muxes fed at the trunk's root,
+and chains of SLVT buffers behind each mux bring their mean arrival to the
+tiles' registers at the slow corner, plus 16 ps. The top's registers gain
+about 24 ps more than the tiles' between the fast and the slow corner, and
+the port budgets count from the mean arrival at the top's registers, so an
+exact match at the slow corner would leave them 24 to 29 ps ahead at the fast
+corner and cost that much hold at every port into the tiles. The 16 ps split
+the difference between the skew limit and the hold-buffer limit of the top.
+
 Skew is therefore measured as the latest late arrival at one register less
 the earliest early arrival at another, less the difference between late and
 early arrival at the last pin that their clock paths share, which is common
