@@ -18,7 +18,8 @@ arbiter (purple) at its centre, the tile's own registers along the north edge.
 
 The design is not signed off. The tile passes: its whole sign-off run
 (`tile_signoff_4`, on the files of `tile_eco_3`, rebuilt from synthesis)
-ends SIGNOFF PASS, and the project's own checks pass on the same files. The
+ends SIGNOFF PASS, and the tile's own checks (measurement, scan shift and
+static drop in shift) pass on the same files. The
 cluster has no verdict. Its last routed files (`cluster_eco_2`) routed with
 no violation and failed sign-off, run in parts, only on hold at one
 endpoint (-12.0 ps) and slew on 50 scan enable pins of slice 2; their drc and
