@@ -126,8 +126,11 @@ top over its hold-buffer and cell limits.
 The slow match plus 16 ps is the balance kept (``TOP_CLOCK_OFFSET``). Its
 spread of 106.3 ps carries no credit for the shared trunk, which sign-off's
 skew takes off. The global route of the slow-match build had no overflow,
-setup +24.8 ps and hold +2.4 ps after 535 more hold buffers. No routed
-cluster has been built with either balance.
+setup +24.8 ps and hold +2.4 ps after 535 more hold buffers. The flow's
+own build with the kept balance (commit a95dc48) reached global route with no
+overflow, setup +30.7 ps at the slow corner and hold +3.6 ps at the fast one
+after 606 more hold buffers, but hold -1.9 ps at the slow corner, which the
+repair left. No routed cluster has been built with either balance.
 
 Left to do: hold at the ports could be budgeted inside the tile, whose own
 repair would then absorb a top that runs ahead at the fast corner, so that
