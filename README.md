@@ -71,7 +71,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (45 min from a fresh clone at b712585 on a quiet machine) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (45 min from a fresh clone at b712585, beside a cluster stage run at low priority) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
 | `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS with the repair stage on the routed cluster and its threshold swaps in place (`CLUSTER_ECO=0` leaves both out). With the repair stage the first route stops after two passes, since the repair routes every net again |
