@@ -150,7 +150,7 @@ CLUSTER_ROUTE_THREADS ?= 12
 CLUSTER_FIRST_ROUTE_PASSES ?= $(if $(filter 1,$(CLUSTER_ECO)),1,$(CLUSTER_ROUTE_PASSES))
 cluster-route: $(CLUSTER)/5_2_route.odb
 
-$(STAMPS)/cluster_route: FORCE $(CLUSTER)/5_1_grt.odb flow/cluster/5_2_route.tcl $(cluster_common) $(common) $(CLUSTER_SDC)
+$(STAMPS)/cluster_route: FORCE $(CLUSTER)/5_1_grt.odb flow/cluster/5_2_route.tcl $(cluster_common) $(common) $(eco_procs) $(CLUSTER_SDC)
 	$(call stamp,$^,CLUSTER_SDC CLUSTER_FIRST_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
 
 $(CLUSTER)/5_2_route.odb: $(STAMPS)/cluster_route
@@ -168,7 +168,14 @@ cluster-final: $(CLUSTER)/6_final.odb
 #
 # Its hold margin is wider than the flow's, since the tile's own repair put a
 # buffer on its pclk port after the views that the cluster was built on.
-CLUSTER_ECO ?= 1
+#
+# The stage is off by default. It routes the cluster twice (the capped first
+# route took 1 h 45 min and the route from the guides 3 h 12 min on twelve
+# threads), and its repair on the first route's parasitics did not hold on
+# the second, which lays every wire anew. The flow instead repairs slew with
+# a margin at global route, routes once to the end and swaps flavours in
+# place on that route's parasitics.
+CLUSTER_ECO ?= 0
 CLUSTER_ECO_HOLD_MARGIN ?= 10
 cluster-eco: $(CLUSTER)/5_3_eco.odb
 
@@ -185,16 +192,19 @@ $(CLUSTER)/5_3_eco.odb: $(STAMPS)/cluster_eco
 # The scan enable tree and the setup paths change flavour in place, so no
 # wire moves and the extracted parasitics still hold.
 cluster-swap: $(CLUSTER)/5_4_swap.odb
+cluster_swap_input := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_3_eco,$(CLUSTER)/5_2_route)
+cluster_swap_spef := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_3_eco_after.spef,$(CLUSTER)/5_2_route.spef)
 
-$(STAMPS)/cluster_swap: FORCE $(CLUSTER)/5_3_eco.odb flow/cluster/5_4_swap.tcl $(cluster_common) $(common) $(eco_procs) \
+$(STAMPS)/cluster_swap: FORCE $(cluster_swap_input).odb flow/cluster/5_4_swap.tcl $(cluster_common) $(common) $(eco_procs) \
     $(CLUSTER_SDC) $(cluster_constraints)
 	$(call stamp,$^ $(tile_views),CLUSTER_SDC)
 
 $(CLUSTER)/5_4_swap.odb: $(STAMPS)/cluster_swap
-	$(call openroad,$(CLUSTER),flow/cluster/5_4_swap.tcl,5_4_swap,$(CLUSTER_SDC),$(cluster_env))
+	$(call openroad,$(CLUSTER),flow/cluster/5_4_swap.tcl,5_4_swap,$(CLUSTER_SDC),$(cluster_env) \
+	  ROUTED_DB=$(cluster_swap_input).odb ROUTED_SPEF=$(cluster_swap_spef))
 	@grep -E '^(before|after|eco):' $(CLUSTER)/logs/5_4_swap.log
 
-cluster_routed := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_4_swap.odb,$(CLUSTER)/5_2_route.odb)
+cluster_routed := $(CLUSTER)/5_4_swap.odb
 
 $(STAMPS)/cluster_final: FORCE $(cluster_routed) flow/cluster/6_finish.tcl $(common)
 	$(call stamp,$^,CLUSTER_ECO)

@@ -25,12 +25,17 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# Slew and load are repaired to 20% under their limits, and again after the
+# hold buffers, since the detailed route lengthens some nets past the
+# estimate. Without the margin 50 scan enable pins of a slice came out over
+# the slew limit after routing.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 connect_supplies
 global_route -end_incremental
