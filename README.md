@@ -71,10 +71,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (45 min from a fresh clone at b712585, beside a cluster stage run at low priority) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (59 min from a fresh clone at 98ab2df, at low priority beside the cluster's detailed route) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
-| `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS with the repair stage on the routed cluster and its threshold swaps in place (`CLUSTER_ECO=0` leaves both out). With the repair stage the first route stops after two passes, since the repair routes every net again |
+| `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS: one detailed route to the end, then threshold swaps in place on its parasitics. `CLUSTER_ECO=1` adds the repair stage on the routed cluster, which routes every net again, and then caps the first route at two passes |
 | `make tile-scan-shift`, `make cluster-scan-shift` | the scan shift simulation through every chain on its own phase (`flow/checks.mk`) |
 | `make flat-timing`, `cluster-measure`, `tile-ir-shift`, `cluster-ir-shift` | flat timing across the hierarchy, the cluster's SLVT and hold-buffer shares and the static drop in shift (`flow/measure.mk`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
