@@ -169,8 +169,8 @@ proc eco_hold_swap {setup_room} {
       set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [$pin instance]]
       set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isSequential] || ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base tag]
-          || ![dict exists $slower $tag]} {
+      if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]
+          || ![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base tag] || ![dict exists $slower $tag]} {
         continue
       }
       set slack [get_property $pin slack_max]
