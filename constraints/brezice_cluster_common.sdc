@@ -20,6 +20,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [concat $pipe_inputs $pipe_outputs]
 set_load 10 [concat $link_inputs $link_outputs $bus_inputs $bus_outputs $control_ports]
 
+# transition limit
+# The tiles' timing views give their input pins no limit, so without this
+# the repair leaves long top wires into the tiles unbuffered. The scan hops
+# into tile 0 reached its pins with up to 3.5 ns of slew. The value is the
+# kit's own default limit.
+set_max_transition 320 [current_design]
+
 # constant tile outputs
 # Each tile drives the upper width bits of links 1 to 3 low, since link 1 is
 # at most x4 and links 2 and 3 at most x2. The tiles' views have no arcs to

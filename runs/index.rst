@@ -278,3 +278,23 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 5,459 (cells)
+   * - `cluster_route_2 <cluster_route_2.rst>`_
+     - cluster
+     - 98ab2df, 42ea206 (swap stage)
+     - global route with a 20% slew margin, one detailed route to the end, swaps, GDS
+     - +113.3 (extracted, func constraints)
+     -
+     - -20.4 (func), +0.2 (shift and capture)
+     - 0
+     - 0
+     - 3,771 (top's own cells)
+   * - `cluster_signoff_3 <cluster_signoff_3.rst>`_
+     - cluster
+     - 42ea206 (files of cluster_route_2)
+     - whole sign-off run, SIGNOFF OPEN (slack, electrical)
+     - +113.3 (func), +236.8 (capture)
+     - 0
+     - -20.4 (func), +1.5 (shift and capture)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 3,771 (top's own cells)

@@ -20,14 +20,15 @@ The design is not signed off. The tile passes: its whole sign-off run
 (`tile_signoff_4`, on the files of `tile_eco_3`, rebuilt from synthesis)
 ends SIGNOFF PASS, and the tile's own checks (measurement, scan shift and
 static drop in shift) pass on the same files. The
-cluster has no verdict. Its last routed files (`cluster_eco_2`) routed with
-no violation and failed sign-off, run in parts, only on hold at one
-endpoint (-12.0 ps) and slew on 50 scan enable pins of slice 2; their drc and
-timing audits never finished, and across the hierarchy the `pclk` skew read
-148.3 ps against 100 ps. Those files were lost with the machine they were
-built on. The cluster's clock balance has since been changed for the skew
-(run `cluster_balance_1`), and the cluster has not been routed with it.
-`STEER_SOURCES` is 4 (run `sizing`).
+cluster's whole sign-off run (`cluster_signoff_3`, on the files of
+`cluster_route_2`) ends SIGNOFF OPEN: 27 checks pass, drc and the timing
+audits among them, and two stay open, hold in func mode on 25 tile-to-slice
+endpoints (-20.4 ps at FF) and slew on six scan enable pins (324.4 ps
+against 320 ps). Across the hierarchy, flat timing fails on the `pclk` skew
+(127.3 ps against 100 ps), on the same hold paths, and on an idle scan hop
+into tile 0 whose 450 um M2 wire gives 3.4 ns of slew at the tile pin; the
+constraints now carry the transition limit that exposes such wires to the
+repair and to sign-off. `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
 
@@ -52,15 +53,17 @@ built on. The cluster's clock balance has since been changed for the skew
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
-| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing and LVS pass; DRC not yet judged on this route | cluster_eco_2, cluster_signoff_2, fa11341 |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 587.9 ps at the top's own registers (group 2); tiles 279.6 to 285.0 ps each from their pin | cluster_eco_2, fa11341 |
-| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 148.3 ps (top group 2 late against tile 6 early); tiles 65.1 to 65.5 ps each | cluster_eco_2, fa11341 |
-| flat timing, slow setup and fast hold | met in every mode | func setup +10.9 ps, hold -5.0 ps (`hresetn` to the interrupt combiner), shift hold -12.0 ps; slow shift and capture and fast capture did not finish | cluster_eco_2, fa11341 |
-| cluster setup and hold (sign-off) | met in every mode | setup met in every mode; hold met in func, -12.0 ps at FF in shift and capture (one endpoint in slice 0) | cluster_signoff_2, fa11341 |
-| cluster SLVT share and hold buffers | at most 32% and 8% | 4.69% and 3.25% for the whole cluster (top alone 1.73% and 5.30%) | cluster_eco_2, fa11341 |
-| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_2, fa11341 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_eco_3, bf50c08); cluster VDD 0.276%, VSS 0.320% (cluster_eco_2, fa11341) | tile_eco_3, cluster_eco_2 |
-| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_eco_2, fa11341 |
+| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_3, 42ea206 |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 564.6 ps at the top's own registers (group 1); tiles 278.9 to 284.5 ps each from their pin | cluster_route_2, 42ea206 |
+| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 127.3 ps (top group 1 late against tile 6 early); tiles 66.0 to 66.4 ps each | cluster_route_2, 42ea206 |
+| flat timing, slow setup and fast hold | met in every mode | func setup -344.3 ps (idle scan hop into tile 0), shift +935.8 ps, capture +209.8 ps; hold -24.6 ps in func, -5.0 ps in shift and capture | cluster_route_2, 42ea206 |
+| cluster setup and hold (sign-off) | met in every mode | setup met in every mode (func +113.3 ps); hold met in shift and capture, -20.4 ps at FF in func (25 endpoints, tiles 6 and 7 into their slices) | cluster_signoff_3, 42ea206 |
+| cluster slew (sign-off) | at most 320 ps | 6 scan enable pins of slice 4 over, worst 324.4 ps | cluster_signoff_3, 42ea206 |
+| cluster SLVT share and hold buffers | at most 32% and 8% | 4.96% and 3.13% for the whole cluster (top alone 5.19% and 4.07%) | cluster_route_2, 42ea206 |
+| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,320 | cluster_route_2, 42ea206 |
+| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_3, 42ea206 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_eco_3, bf50c08); cluster VDD 0.276%, VSS 0.320% (cluster_route_2, 42ea206) | tile_eco_3, cluster_route_2 |
+| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_2, 42ea206 |
 
 ## Using it
 
@@ -81,7 +84,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 Open items stand in `signoff/pending`, each with its figure and run. The
 tile has none since `tile_signoff_4`. The cluster's rows come from
-`cluster_signoff_2`, on the files of `cluster_eco_2`.
+`cluster_signoff_3`, on the files of `cluster_route_2`, and from the flow's
+timing of those files for the pins that the new transition limit adds.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
@@ -93,38 +97,42 @@ this pass still use 144.18 x 72.09 um.
 
 ## Weaknesses
 
-- The repair stages on the routed databases destroy every signal wire and
-  route again from the guides. A route that keeps the untouched nets' wires
-  blows up on this router version even for a small change: 541,873
-  violations after 30% of the first pass with only 20 nets touched on the
-  tile (run `tile_eco_2`), 506,991 and 245,280 with larger changes (runs
-  `tile_eco_1`, `cluster_eco_1`). A repair therefore costs a full detailed
-  route (3 h 13 min on twelve threads for the cluster), and the route can
-  undo part of it: the cluster's hold and slew misses of `cluster_eco_2` came
-  from the new route after repairs made on the old one. Slew is now repaired
-  to 20% under the limit, which held on the tile (run `tile_eco_3`), and what
-  can be done in place, threshold swaps for setup and hold, is done by the
-  swap stages.
-- Skew across the cluster, with common path pessimism removed, read
-  148.3 ps against 100 ps on the last routed cluster, whose top was balanced
-  to the tiles at the fast corner. The balance now matches at the slow
-  corner plus 16 ps, with SLVT trees: 106.3 ps on placement parasitics,
-  before the credit for the shared trunk (run `cluster_balance_1`). The top's
-  registers run about 24 ps further ahead of the tiles at the fast corner than
-  at the slow one, and the port budgets count from them, so an exact slow
-  match (84.7 ps) cost hold at the ports: 6,226 hold buffers, 9.13% of the
-  top's area against 8%. Budgeting that hold inside the tile would free the
-  match, and needs the tile built again. The cluster has not been routed
-  with either balance.
-- The cluster's top had 27,190 cells of its own in `cluster_eco_2` against
-  the requirements' estimate of 14,000 (locked limit 28,000), 1,987 of them
-  hold buffers from the repair stage's 10 ps margin.
+- A repair on a routed database costs a full detailed route. A route that
+  keeps the untouched nets' wires blows up on this router version even for
+  a small change: 541,873 violations after 30% of the first pass with only
+  20 nets touched on the tile (run `tile_eco_2`), 506,991 and 245,280 with
+  larger changes (runs `tile_eco_1`, `cluster_eco_1`). The tile's repair
+  stage therefore routes every net again from the guides. The cluster routes
+  once and repairs only in place (`cluster_route_2`), so misses that need a
+  new cell, such as its hold and slew misses, wait for the next route.
+- Hold on the tile-to-slice paths of tiles 6 and 7 passed on the global
+  route's estimate (+3.6 ps at FF) and missed by 20.4 ps on the extracted
+  route. The tile pin drives the slice register's D pin directly, so there
+  is nothing to swap. Which of the two clocks moved has not been measured.
+- Skew across the cluster, with common path pessimism removed, reads
+  127.3 ps against 100 ps (148.3 ps with the older balance). The top's
+  registers run about 24 ps further ahead of the tiles at the fast corner
+  than at the slow one, and the port budgets count from them, so an exact
+  slow-corner match (84.7 ps on placement parasitics, run
+  `cluster_balance_1`) cost 6,226 hold buffers, 9.13% of the top's area
+  against 8%. Budgeting that hold inside the tile would free the match, and
+  needs the tile built again.
+- The tiles' timing views give their input pins no transition limit, so
+  until the cluster's constraints set one on the design, long top wires into
+  the tiles went unrepaired and unchecked by sign-off (up to 3.5 ns at tile
+  0's scan inputs). The routed cluster of record was built before that limit.
+- The cluster's top has 26,320 cells of its own against the requirements'
+  estimate of 14,000 (locked limit 28,000).
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
-  would need (run `tile_mutants_3`).
+  would need (run `tile_mutants_3`). Five cluster mutants survive in
+  `cluster_signoff_3` (8 and 28 of the first set, 90, 106 and 108 of the
+  control set); 28 (a steering reach term of tile 6's arbiter) has not been
+  worked on.
 - The scan shift simulation has not been seen to fail on an unknown value
   through its driver.
-- The cluster's flow scripts repeat parts of the tile's stage scripts.
+- The cluster's flow scripts repeat parts of the tile's stage scripts, and
+  its swap stage repeats the repair procedures' swap stage.
 
 ## Documents
 
