@@ -55,9 +55,20 @@ with nothing between the tile pin and the register's D pin::
    378.4  378.4   clock network delay (propagated)
           -21.2   slack (VIOLATED)
 
-The global route's timing passed the same endpoints, so the capture clock
-at the east slices or the tile's clock pin moved between the estimate and
-the extracted route. Which of the two moved has not been measured.
+The same path on the global route's estimate (``5_1_grt.odb`` routed
+again globally in a session of its own, flow constraints)::
+
+   200.1  200.1   clock network delay (propagated)
+   202.2  402.4 v u_tile[7]/ll_link_up[1] (brezice_tile)
+   381.0  381.0   clock network delay (propagated)
+           11.9   slack (MET)
+
+The slice register's clock stayed within 2.6 ps, and the clock at tile 7's
+``pclk`` pin came 34.2 ps earlier on the extracted route than on the
+estimate (165.9 against 200.1 ps at FF). The estimate of the trunk to the
+tiles, taken on M6 for every clock wire, is pessimistic for the trunk, so
+the balance that matched the top's registers to the tiles on it left the
+top late. The same error shows as skew across the cluster below.
 
 Swaps in place
 --------------

@@ -106,9 +106,11 @@ this pass still use 144.18 x 72.09 um.
   once and repairs only in place (`cluster_route_2`), so misses that need a
   new cell, such as its hold and slew misses, wait for the next route.
 - Hold on the tile-to-slice paths of tiles 6 and 7 passed on the global
-  route's estimate (+3.6 ps at FF) and missed by 20.4 ps on the extracted
-  route. The tile pin drives the slice register's D pin directly, so there
-  is nothing to swap. Which of the two clocks moved has not been measured.
+  route's estimate and missed by 20.4 ps on the extracted route, because the
+  clock at tile 7's `pclk` pin came 34.2 ps earlier there than the estimate
+  (clock wires are estimated on M6) while the slices' clock stayed put. The
+  tile pin drives the slice register's D pin directly, so there is nothing
+  to swap. The clock balance rests on the same estimate.
 - Skew across the cluster, with common path pessimism removed, reads
   127.3 ps against 100 ps (148.3 ps with the older balance). The top's
   registers run about 24 ps further ahead of the tiles at the fast corner
