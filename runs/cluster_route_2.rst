@@ -146,5 +146,26 @@ the constraints set none on the design. With ``set_max_transition 320``
 on the design the same files show 30 pins over: the 16 scan inputs of tile
 0, the 8 tiles' ``test_mode`` pins and the six slice pins above.
 
+Incremental route of hold buffers, stopped
+------------------------------------------
+
+As a trial beside CI, on a copy of the swapped database: ``repair_timing
+-hold -hold_margin 5`` on the route's parasitics, legalization with the
+other cells locked, and a detailed route in which only the touched nets had
+lost their wires::
+
+   [INFO RSZ-0046] Found 50 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   eco: legalization moved 1 cells by more than 5 um, farthest 5.1 um
+   eco: 51 cells added, resized or moved, 100 nets touched
+       Completing 30% with 434 violations.
+       Completing 60% with 476 violations.
+
+Unlike the tile's trials, the count did not blow up, but the router walked
+the whole cluster at about 10% in ten minutes on four threads, so its first
+pass would have needed about 100 minutes. It was stopped at 60% to land
+this work. A first trial with ``repair_design`` after the hold repair
+stopped on ``RSZ-0074`` (no global route for a new net).
+
 Not done: a repair of any of these misses, since each needs new cells and
 another route.

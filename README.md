@@ -104,7 +104,10 @@ this pass still use 144.18 x 72.09 um.
   larger changes (runs `tile_eco_1`, `cluster_eco_1`). The tile's repair
   stage therefore routes every net again from the guides. The cluster routes
   once and repairs only in place (`cluster_route_2`), so misses that need a
-  new cell, such as its hold and slew misses, wait for the next route.
+  new cell, such as its hold and slew misses, wait for the next route. An
+  incremental route of 24 hold buffers on the cluster kept its count low
+  (476 violations at 60% of the first pass) but walked the whole die at the
+  speed of a full route, and was stopped.
 - Hold on the tile-to-slice paths of tiles 6 and 7 passed on the global
   route's estimate and missed by 20.4 ps on the extracted route, because the
   clock at tile 7's `pclk` pin came 34.2 ps earlier there than the estimate
