@@ -26,3 +26,8 @@ bound_crossings
 idle_scan_hops
 scan_chain_delays
 scan_enable_window 8000
+
+# Repair splits nets of more than 32 loads. A scan enable net of 87 loads in
+# slice 4 was routed as a long chain on the low layers, and its far pins saw
+# up to 324 ps of slew at the fast corner behind a driver with 19 ps.
+set_max_fanout 32 [current_design]

@@ -124,7 +124,7 @@ $(CLUSTER)/4_2_balance.odb: $(STAMPS)/cluster_balance
 	  TOP_CLOCK_OFFSET=$(TOP_CLOCK_OFFSET))
 	@grep -E '^trunk|^target|pass' $(CLUSTER)/logs/4_2_balance.log
 
-$(STAMPS)/cluster_cts: FORCE $(CLUSTER)/4_2_balance.odb flow/cluster/4_3_repair.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
+$(STAMPS)/cluster_cts: FORCE $(CLUSTER)/4_2_balance.odb flow/cluster/4_3_repair.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
 	$(call stamp,$^,CLUSTER_SDC HOLD_MARGIN)
 
 $(CLUSTER)/4_cts.odb: $(STAMPS)/cluster_cts
@@ -134,7 +134,7 @@ $(CLUSTER)/4_cts.odb: $(STAMPS)/cluster_cts
 # global route
 cluster-grt: $(CLUSTER)/5_1_grt.odb
 
-$(STAMPS)/cluster_grt: FORCE $(CLUSTER)/4_cts.odb flow/cluster/5_1_grt.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
+$(STAMPS)/cluster_grt: FORCE $(CLUSTER)/4_cts.odb flow/cluster/5_1_grt.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
 	$(call stamp,$^,CLUSTER_SDC HOLD_MARGIN)
 
 $(CLUSTER)/5_1_grt.odb: $(STAMPS)/cluster_grt

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/cluster/views.tcl
+source flow/cluster/trunk_derate.tcl
 
 set design_dir $::env(DESIGN_DIR)
 read_db $design_dir/4_2_balance.odb
@@ -27,7 +28,9 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+derate_tile_trunks $trunk_hold_derate
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+derate_tile_trunks 0.95
 set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 
 detailed_placement

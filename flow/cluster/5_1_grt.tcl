@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/cluster/views.tcl
+source flow/cluster/trunk_derate.tcl
 
 set design_dir $::env(DESIGN_DIR)
 read_db $design_dir/4_cts.odb
@@ -33,7 +34,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+derate_tile_trunks $trunk_hold_derate
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
+derate_tile_trunks 0.95
 set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
