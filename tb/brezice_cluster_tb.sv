@@ -1773,7 +1773,8 @@ module brezice_cluster_tb;
     irq_level(-1);
   endtask
 
-  // bifurcation run: tile 0 x8 with a x4 link in L0, then 2 x4
+  // bifurcation run: tile 0 x8 with a x4 link in L0, then 2 x4, beside a
+  // x8 link on tile 6 whose reversal undoes a reversed steering map
   logic [63:0] quiet_lanes;
   longint      eios_cycle;
   longint      silent_cycle;
@@ -1813,8 +1814,17 @@ module brezice_cluster_tb;
     link_target_rate[0] = 0;
     offer_mode[0] = 1;
     offer_mode[1] = 1;
-    bring_up(9000, "x4 link on a x8 tile");
+
+    // position i of tile 6 takes lane 7-i, which slot i and its mirror 7-i
+    // both reach at any source count. The partner's lane j sits on lane j, so
+    // link 24 must train as a reversed x8 with slot 48+j on lane 48+j.
+    tile_steer[6] = {3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    link_width[24] = 8;
+    link_reversed[24] = 1'b1;
+    offer_mode[24] = 1;
+    bring_up(9000, "x4 link on a x8 tile, reversed x8 on tile 6");
     links_held[0] = 1'b1;
+    links_held[24] = 1'b1;
 
     // second partner on lanes 4 to 7, awake but unused under x8
     wire_partner(0, 1, 4, 4, 1'b0, 0);
@@ -1870,7 +1880,7 @@ module brezice_cluster_tb;
     check_link_sts(32'h3, "both x4 links of tile 0");
     bifurcation[0] = 1;
     wait_tile_sts(8'h01, bifurcation, 8'h00, 20, "2 x4 in force");
-    check_events(32'h3, 32'h1, "events of tile 0");
+    check_events(32'h0100_0003, 32'h1, "events of tiles 0 and 6");
   endtask
 
   // reset_hclk run: hresetn alone while every link carries traffic
