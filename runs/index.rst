@@ -298,3 +298,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 3,771 (top's own cells)
+   * - `cluster_mutants_3 <cluster_mutants_3.rst>`_
+     - cluster
+     - 2bbe4ed
+     - bench and mutants, 29 of 30 and 17 of 20 caught (mutant 28 caught)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -50,7 +50,7 @@ repair and to sign-off. `STEER_SOURCES` is 4 (run `sizing`).
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
 | static IR drop of the tile, functional | 0.4% share | VSS 0.34%, VDD 0.32% | tile_signoff_4, bf4b14e |
-| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | cluster_mutants_2, 5d97676 |
+| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | cluster_mutants_3, 2bbe4ed |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
 | cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_3, 42ea206 |
@@ -130,10 +130,10 @@ this pass still use 144.18 x 72.09 um.
   estimate of 14,000 (locked limit 28,000).
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
-  would need (run `tile_mutants_3`). Five cluster mutants survive in
-  `cluster_signoff_3` (8 and 28 of the first set, 90, 106 and 108 of the
-  control set); 28 (a steering reach term of tile 6's arbiter) has not been
-  worked on.
+  would need (run `tile_mutants_3`). Four cluster mutants survive (8 of
+  the first set, 90, 106 and 108 of the control set, run
+  `cluster_mutants_3`); the control set's three were not worked on, since
+  that bar passes.
 - The scan shift simulation has not been seen to fail on an unknown value
   through its driver.
 - The cluster's flow scripts repeat parts of the tile's stage scripts, and
