@@ -30,15 +30,21 @@ foreach corner {slow fast} {
 # hold buffers, since the detailed route lengthens some nets past the
 # estimate. Without the margin 50 scan enable pins of a slice came out over
 # the slew limit after routing.
+#
+# Wires are also cut at 100 um. The scan hops into tile 0 run up to 480 um
+# west through the north strip, where the router lays them on M2 and M4.
+# With the default length a hop that passed the repair's margin read 419 ps
+# on a fresh global route, and none is over with the cut, at the cost of
+# about 700 more buffers.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 derate_tile_trunks $trunk_hold_derate
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 25
 derate_tile_trunks 0.95
 set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 detailed_placement
 connect_supplies
 global_route -end_incremental
