@@ -840,6 +840,17 @@ exact match at the slow corner would leave them 24 to 29 ps ahead at the fast
 corner and cost that much hold at every port into the tiles. The 16 ps split
 the difference between the skew limit and the hold-buffer limit of the top.
 
+The wire estimates of placement and global route do not see the trunks'
+double spacing. On the extracted route of run ``cluster_route_2`` the trunk
+reached tile 7's ``pclk`` pin 23 ps earlier at the fast corner than on the
+placement estimate and 42 ps earlier than on the global route's, while the
+slice registers' clock moved by less than 13 ps. The tiles' status outputs
+reach the slices' registers with no top cell between, so they lost that much
+hold. While the cluster's hold is repaired, the early arrival through the
+trunk buffers and wires that feed only tiles is therefore derated to 0.76
+(0.95 x 0.8), which covers 32 ps of the 160 ps that tile 7's branch does not
+share with the slices.
+
 Skew is therefore measured as the latest late arrival at one register less
 the earliest early arrival at another, less the difference between late and
 early arrival at the last pin that their clock paths share, which is common

@@ -308,3 +308,23 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `cluster_grt_3 <cluster_grt_3.rst>`_
+     - cluster
+     - 2bbe4ed, 4186993 (wire cut)
+     - rebuilt from placement with the transition and fanout limits, to global route (26,703 cells placed by the top); a second global route with wires cut at 100 um (27,401)
+     - +82.8 (stage), +112.2 (fresh global route, cut)
+     -
+     - +1.0 (stage), +4.4 (fresh global route, cut)
+     - 0
+     -
+     -
+   * - `cluster_route_3 <cluster_route_3.rst>`_
+     - cluster
+     - 0f284f5 (tree of cluster_route_2)
+     - repair with the trunk derate, global route, one detailed route to the end, swaps, GDS
+     - +128.4 (extracted, func constraints)
+     -
+     - -0.8 (func), +0.8 (shift and capture)
+     - 0
+     - 0
+     - 3,843 (top's own cells)
