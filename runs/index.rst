@@ -328,3 +328,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0
      - 3,843 (top's own cells)
+   * - `cluster_signoff_4 <cluster_signoff_4.rst>`_
+     - cluster
+     - d637c54 (files of cluster_route_3)
+     - whole sign-off run, SIGNOFF OPEN (slack, electrical)
+     - +128.4 (func), +138.9 (capture)
+     - 0
+     - -1.3 (func, FF), +3.2 (shift and capture)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 3,843 (top's own cells)

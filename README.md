@@ -20,15 +20,14 @@ The design is not signed off. The tile passes: its whole sign-off run
 (`tile_signoff_4`, on the files of `tile_eco_3`, rebuilt from synthesis)
 ends SIGNOFF PASS, and the tile's own checks (measurement, scan shift and
 static drop in shift) pass on the same files. The
-cluster's whole sign-off run (`cluster_signoff_3`, on the files of
-`cluster_route_2`) ends SIGNOFF OPEN: 27 checks pass, drc and the timing
-audits among them, and two stay open, hold in func mode on 25 tile-to-slice
-endpoints (-20.4 ps at FF) and slew on six scan enable pins (324.4 ps
-against 320 ps). Across the hierarchy, flat timing fails on the `pclk` skew
-(127.3 ps against 100 ps), on the same hold paths, and on an idle scan hop
-into tile 0 whose 450 um M2 wire gives 3.4 ns of slew at the tile pin; the
-constraints now carry the transition limit that exposes such wires to the
-repair and to sign-off. `STEER_SOURCES` is 4 (run `sizing`).
+cluster's whole sign-off run (`cluster_signoff_4`, on the files of
+`cluster_route_3`) ends SIGNOFF OPEN: 27 checks pass, drc and the timing
+audits among them, and two stay open, hold in func mode at FF on the
+`ll_tx_data` inputs of tile 1 (-1.3 ps on 55 endpoints) and slew on four
+repeaters of the scan hops into tile 0 (373.7 ps against 320 ps). Across
+the hierarchy, flat timing fails on the `pclk` skew (126.5 ps against
+100 ps) and on hold (-12.5 ps in func, -8.0 ps in shift and capture).
+`STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
 
@@ -50,20 +49,20 @@ repair and to sign-off. `STEER_SOURCES` is 4 (run `sizing`).
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
 | static IR drop of the tile, functional | 0.4% share | VSS 0.34%, VDD 0.32% | tile_signoff_4, bf4b14e |
-| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | cluster_mutants_3, 2bbe4ed |
+| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | cluster_mutants_3, 2bbe4ed; cluster_signoff_4 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
-| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_3, 42ea206 |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 564.6 ps at the top's own registers (group 1); tiles 278.9 to 284.5 ps each from their pin | cluster_route_2, 42ea206 |
-| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 127.3 ps (top group 1 late against tile 6 early); tiles 66.0 to 66.4 ps each | cluster_route_2, 42ea206 |
-| flat timing, slow setup and fast hold | met in every mode | func setup -344.3 ps (idle scan hop into tile 0), shift +935.8 ps, capture +209.8 ps; hold -24.6 ps in func, -5.0 ps in shift and capture | cluster_route_2, 42ea206 |
-| cluster setup and hold (sign-off) | met in every mode | setup met in every mode (func +113.3 ps); hold met in shift and capture, -20.4 ps at FF in func (25 endpoints, tiles 6 and 7 into their slices) | cluster_signoff_3, 42ea206 |
-| cluster slew (sign-off) | at most 320 ps | 6 scan enable pins of slice 4 over, worst 324.4 ps | cluster_signoff_3, 42ea206 |
-| cluster SLVT share and hold buffers | at most 32% and 8% | 4.96% and 3.13% for the whole cluster (top alone 5.19% and 4.07%) | cluster_route_2, 42ea206 |
-| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,320 | cluster_route_2, 42ea206 |
-| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_3, 42ea206 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_eco_3, bf50c08); cluster VDD 0.276%, VSS 0.320% (cluster_route_2, 42ea206) | tile_eco_3, cluster_route_2 |
-| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_2, 42ea206 |
+| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_4, d637c54 |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 565.2 ps at tile 1's registers; tiles 278.9 to 283.9 ps each from their pin | cluster_route_3, 0f284f5 |
+| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 126.5 ps (tile 1 late against tile 6 early); tiles 65.9 to 66.3 ps each | cluster_route_3, 0f284f5 |
+| flat timing, slow setup and fast hold | met in every mode | setup met, func +7.1 ps, shift +922.2 ps, capture +124.2 ps; hold -12.5 ps in func (slice 1 into tile 1), -8.0 ps in shift and capture | cluster_route_3, 0f284f5 |
+| cluster setup and hold (sign-off) | met in every mode | setup met in every mode (func +128.4 ps, capture +138.9 ps); hold met in shift and capture (+3.2 ps) and at TT and SS, -1.3 ps at FF in func (55 endpoints, `ll_tx_data` into tile 1) | cluster_signoff_4, d637c54 |
+| cluster slew (sign-off) | at most 320 ps | 4 repeaters of the scan hops into tile 0 over, worst 373.7 ps | cluster_signoff_4, d637c54 |
+| cluster SLVT share and hold buffers | at most 32% and 8% | 5.03% and 3.13% for the whole cluster (top alone 6.06% and 4.11%) | cluster_route_3, 0f284f5 |
+| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,722 | cluster_route_3, 0f284f5 |
+| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_4, d637c54 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_eco_3, bf50c08); cluster VDD 0.276%, VSS 0.320% (cluster_route_3, 0f284f5) | tile_eco_3, cluster_route_3 |
+| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_3, 0f284f5 |
 
 ## Using it
 
@@ -84,8 +83,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 Open items stand in `signoff/pending`, each with its figure and run. The
 tile has none since `tile_signoff_4`. The cluster's rows come from
-`cluster_signoff_3`, on the files of `cluster_route_2`, and from the flow's
-timing of those files for the pins that the new transition limit adds.
+`cluster_signoff_4`, on the files of `cluster_route_3`, and its own checks
+on the same files.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
@@ -103,19 +102,24 @@ this pass still use 144.18 x 72.09 um.
   20 nets touched on the tile (run `tile_eco_2`), 506,991 and 245,280 with
   larger changes (runs `tile_eco_1`, `cluster_eco_1`). The tile's repair
   stage therefore routes every net again from the guides. The cluster routes
-  once and repairs only in place (`cluster_route_2`), so misses that need a
+  once and repairs only in place (`cluster_route_3`), so misses that need a
   new cell, such as its hold and slew misses, wait for the next route. An
   incremental route of 24 hold buffers on the cluster kept its count low
   (476 violations at 60% of the first pass) but walked the whole die at the
   speed of a full route, and was stopped.
-- Hold on the tile-to-slice paths of tiles 6 and 7 passed on the global
-  route's estimate and missed by 20.4 ps on the extracted route, because the
-  clock at tile 7's `pclk` pin came 34.2 ps earlier there than the estimate
-  (clock wires are estimated on M6) while the slices' clock stayed put. The
-  tile pin drives the slice register's D pin directly, so there is nothing
-  to swap. The clock balance rests on the same estimate.
+- The wire estimates do not see the clock trunks' double spacing, and put
+  the trunk's arrival at tile 7's `pclk` pin 23 to 42 ps later at FF than
+  the extracted route (`cluster_route_2`). The hold repair now derates the
+  early arrival through the tile trunks to 0.76 to cover it, a figure
+  taken from that one route. The tile-to-slice paths meet with 19.0 to
+  55.0 ps in `cluster_route_3`, more than they need on the central tiles.
+  The estimate itself is not corrected, and the clock balance of the top's
+  registers against the tiles still rests on it.
 - Skew across the cluster, with common path pessimism removed, reads
-  127.3 ps against 100 ps (148.3 ps with the older balance). The top's
+  126.5 ps against 100 ps, now between tiles 1 and 6: each tile's own tree
+  takes 66 ps with derates, and the trunk's branches to the two tiles differ
+  by the rest, beyond the plan's 88 ps budget. Against the top's registers
+  it read 127.3 ps in `cluster_route_2` (148.3 ps with the older balance). The top's
   registers run about 24 ps further ahead of the tiles at the fast corner
   than at the slow one, and the port budgets count from them, so an exact
   slow-corner match (84.7 ps on placement parasitics, run
@@ -125,9 +129,18 @@ this pass still use 144.18 x 72.09 um.
 - The tiles' timing views give their input pins no transition limit, so
   until the cluster's constraints set one on the design, long top wires into
   the tiles went unrepaired and unchecked by sign-off (up to 3.5 ns at tile
-  0's scan inputs). The routed cluster of record was built before that limit.
-- The cluster's top has 26,320 cells of its own against the requirements'
-  estimate of 14,000 (locked limit 28,000).
+  0's scan inputs). The routed cluster of record (`cluster_route_3`) started
+  from the balanced tree of `cluster_route_2`, placed before that limit and
+  the fanout limit, so the limits act there from the tree's repair on; a
+  clean build also places with them, which was taken to global route only
+  (`cluster_grt_3`). The wire cut at 100 um that should mend the last four
+  slew misses (commit 4186993) has not been through a detailed route.
+- The cluster's top has 26,722 cells of its own against the requirements'
+  estimate of 14,000 (locked limit 28,000); the wire cut adds about 700.
+- Flat hold misses by 12.5 ps in func on many slice-to-tile configuration
+  paths that the tile's view passes at its pins, and by 8.0 ps in shift and
+  capture on one scan input, whose port budget in flat timing counts from a
+  tile register.
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
   would need (run `tile_mutants_3`). Four cluster mutants survive (8 of
