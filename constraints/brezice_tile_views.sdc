@@ -5,7 +5,8 @@ foreach group {0 1 2 3} {
   create_clock -name tclk$group -period 10000 -waveform [list $rise [expr {$rise + 5000}]] [get_ports tclk$group]
 }
 
-# The clock ports get no driving cell. The timing model would count its delay
-# into every arc of the tile, and the cluster's own tree drives these pins.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# No port gets a driving cell. The timing model would count its delay into
+# every arc from that port, and the cluster's own cells drive these pins: with
+# a BUFx4 on the data inputs the fast view's hold at the inputs read 2 to 9 ps
+# less than without it.
 set_propagated_clock [all_clocks]

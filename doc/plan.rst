@@ -851,6 +851,18 @@ trunk buffers and wires that feed only tiles is therefore derated to 0.76
 (0.95 x 0.8), which covers 32 ps of the 160 ps that tile 7's branch does not
 share with the slices.
 
+Each tile clock pin has a trunk buffer of its own straight above it in the
+north strip. Before, the last node of the trunk fed two tiles over half a
+tile pitch of wire each, and on the route of run ``cluster_route_3`` the
+tiles' ``pclk`` pins saw 31 to 77 ps of slew at the fast corner. The tile's
+timing views are scalar and had been written for a sharp clock edge, so tile
+1, with the slowest edge, clocked its registers about 10 ps later than its
+view stated and missed hold at its link-layer inputs. The views are now
+written with the slew that the leaf buffers give on the placed trunk, 12 ps
+at the slow corner and 8 ps at the fast one, and with no driving cell on any
+port, since the cluster's own cells drive the tile pins and their delay is
+already counted at the top.
+
 Skew is therefore measured as the latest late arrival at one register less
 the earliest early arrival at another, less the difference between late and
 early arrival at the last pin that their clock paths share, which is common

@@ -124,21 +124,28 @@ $(CLUSTER)/4_2_balance.odb: $(STAMPS)/cluster_balance
 	  TOP_CLOCK_OFFSET=$(TOP_CLOCK_OFFSET))
 	@grep -E '^trunk|^target|pass' $(CLUSTER)/logs/4_2_balance.log
 
+# The cluster repairs hold with 8 ps of margin against the tile's 5. With 5
+# the fast-corner judge on a fresh global route left 1.3 ps in shift and
+# capture, and 6.7 ps with 8, for about 1,060 more hold buffers (runs
+# cluster_grt_4 and cluster_route_4). The cluster's routed hold has no repair
+# that adds cells.
+CLUSTER_HOLD_MARGIN ?= 8
+
 $(STAMPS)/cluster_cts: FORCE $(CLUSTER)/4_2_balance.odb flow/cluster/4_3_repair.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
-	$(call stamp,$^,CLUSTER_SDC HOLD_MARGIN)
+	$(call stamp,$^,CLUSTER_SDC CLUSTER_HOLD_MARGIN)
 
 $(CLUSTER)/4_cts.odb: $(STAMPS)/cluster_cts
-	$(call openroad,$(CLUSTER),flow/cluster/4_3_repair.tcl,4_3_repair,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(HOLD_MARGIN))
+	$(call openroad,$(CLUSTER),flow/cluster/4_3_repair.tcl,4_3_repair,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN))
 	@grep -E 'WNS' $(CLUSTER)/logs/4_3_repair.log
 
 # global route
 cluster-grt: $(CLUSTER)/5_1_grt.odb
 
 $(STAMPS)/cluster_grt: FORCE $(CLUSTER)/4_cts.odb flow/cluster/5_1_grt.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
-	$(call stamp,$^,CLUSTER_SDC HOLD_MARGIN)
+	$(call stamp,$^,CLUSTER_SDC CLUSTER_HOLD_MARGIN)
 
 $(CLUSTER)/5_1_grt.odb: $(STAMPS)/cluster_grt
-	$(call openroad,$(CLUSTER),flow/cluster/5_1_grt.tcl,5_1_grt,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(HOLD_MARGIN))
+	$(call openroad,$(CLUSTER),flow/cluster/5_1_grt.tcl,5_1_grt,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN))
 	@grep -E 'GRT-0096|Total|WNS' $(CLUSTER)/logs/5_1_grt.log | tail -5
 
 # detailed route

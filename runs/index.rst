@@ -338,3 +338,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 3,843 (top's own cells)
+   * - `cluster_grt_4 <cluster_grt_4.rst>`_
+     - cluster
+     - uncommitted files of the next commit (leaf buffers, views)
+     - rebuilt from placement with a buffer at each trunk leaf and views for its slew, to global route with hold margins of 5 and 8 ps
+     - +72.3 (A), +69.9 (B), fresh global route
+     -
+     - +4.3 (A), +3.8 (B) in func; +1.3 (A), +6.7 (B) in shift and capture
+     - 0
+     -
+     -

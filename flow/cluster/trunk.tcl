@@ -62,12 +62,16 @@ proc trunk_run {input x x1 y {prefix clock_trunk}} {
   return $net
 }
 
-# Sinks are {x pins} pairs in order of x, and each leaf's pins join the net
-# that arrives at it.
+# Sinks are {x pins} pairs in order of x. Each leaf gets a buffer straight
+# above its pins. Fed from the last node, half a tile pitch away, the tiles'
+# pclk pins saw 31 to 77 ps of slew at the fast corner (run cluster_route_3),
+# which the tiles' views do not see: tile 1 then clocked its registers 10 ps
+# later than its view said, and missed hold at its inputs.
 proc trunk_branch {input x y sinks {prefix clock_trunk}} {
   if {[llength $sinks] == 1} {
+    set leaf [trunk_buffer $input [lindex $sinks 0 0] $y $prefix]
     foreach iterm [lindex $sinks 0 1] {
-      reconnect $iterm $input
+      reconnect $iterm $leaf
     }
     return
   }
