@@ -89,8 +89,10 @@ hold in A is slice 0's configuration registers at +1.3 ps. The run with
 cluster_route_3's files needed 2,037 and 668 hold buffers at the same
 stages with a 5 ps margin.
 
-B was taken to detailed routing (run ``cluster_route_4``), and the flow's
-cluster hold margin is 8 ps (``CLUSTER_HOLD_MARGIN``); the tile keeps 5 ps.
+B was taken to detailed routing, and the flow's cluster hold margin is 8 ps
+(``CLUSTER_HOLD_MARGIN``); the tile keeps 5 ps. That route, on twelve
+threads, was at 1,091 violations in a late pass after two hours when the
+machine was replaced; its database was lost and it gave no result.
 The stage's own hold report after it resets the trunk derate read -15.0 ps
 (A) and -5.2 ps (B), against the fresh session's figures above, as in the
 earlier runs. Not checked here: the slews at the tile pins after routing.

@@ -340,7 +340,7 @@ mode, in ps. Area is the standard-cell area without taps.
      - 3,843 (top's own cells)
    * - `cluster_grt_4 <cluster_grt_4.rst>`_
      - cluster
-     - uncommitted files of the next commit (leaf buffers, views)
+     - 2064b87 (leaf buffers, views)
      - rebuilt from placement with a buffer at each trunk leaf and views for its slew, to global route with hold margins of 5 and 8 ps
      - +72.3 (A), +69.9 (B), fresh global route
      -
