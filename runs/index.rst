@@ -348,3 +348,33 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      -
      -
+   * - `tile_eco_4 <tile_eco_4.rst>`_
+     - tile
+     - 3d0378c
+     - rebuilt from synthesis on a new machine; first route capped, repair, route from the guides, swaps, GDS and views
+     - +10.2 (extracted, flow constraints)
+     -
+     - -1.0 (flow constraints), +4.4 (sign-off)
+     - 0
+     - 0
+     - 5,464 (cells), 5,498 with taps
+   * - `tile_signoff_5 <tile_signoff_5.rst>`_
+     - tile
+     - 3d0378c (files of tile_eco_4)
+     - whole sign-off run, SIGNOFF PASS
+     - +10.2 (func), +100.9 (capture)
+     - 0
+     - +4.4
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,464 (cells)
+   * - `cluster_grt_5 <cluster_grt_5.rst>`_
+     - cluster
+     - 3d0378c
+     - clean build through make to global route, on the views of tile_eco_4
+     - +112.5, fresh global route
+     - 0
+     - +7.2 in func; +3.8 in shift and capture
+     - 0
+     -
+     -
