@@ -154,6 +154,12 @@ this pass still use 144.18 x 72.09 um.
   that bar passes.
 - The scan shift simulation has not been seen to fail on an unknown value
   through its driver.
+- The flow repeats exactly only on one machine. On a new machine the tile's
+  synthesis gave the same netlist, but global route and every stage after
+  it came out slightly different at the same thread counts (run
+  `tile_eco_4`), so a rebuilt tile needs its whole sign-off again, and the
+  cluster's routed files of record (`cluster_route_3`) rest on a tile that
+  no longer exists.
 - The cluster's flow scripts repeat parts of the tile's stage scripts, and
   its swap stage repeats the repair procedures' swap stage.
 
