@@ -566,6 +566,7 @@ module brezice_cluster_tb;
   logic [2:0]  partner_slot [LINKS];
   logic [55:0] partner_gap [LINKS];
   logic        partner_skp_odd [LINKS];
+  logic        partner_recover [LINKS];
 
   logic [7:0]  partner_recv_ts [LINKS];
   logic [7:0]  partner_recv_ts_bad [LINKS];
@@ -590,6 +591,7 @@ module brezice_cluster_tb;
       partner_slot[l] = 3'd0;
       partner_gap[l] = 56'h0;
       partner_skp_odd[l] = 1'b0;
+      partner_recover[l] = 1'b0;
     end
     clear_plan();
   end
@@ -642,7 +644,7 @@ module brezice_cluster_tb;
         .skp_interval (16'd370),
         .skp_odd      (partner_skp_odd[4 * t + k]),
         .auto_start   (1'b1),
-        .recover      (1'b0),
+        .recover      (partner_recover[4 * t + k]),
         .direct_ctrl  (2'b00),
         .mute         (8'h00),
         .framing      (1'b0),
@@ -911,6 +913,8 @@ module brezice_cluster_tb;
   longint      tx_accepted [LANES];
   bit          skp_seen [LANES];
   int          skp_count [LANES];
+  int          skp_sets [LANES];
+  int          skp_data [LANES];
   longint      tx_checked;
 
   initial begin
@@ -922,6 +926,8 @@ module brezice_cluster_tb;
       tx_accepted[s] = 0;
       skp_seen[s] = 1'b0;
       skp_count[s] = 0;
+      skp_sets[s] = 0;
+      skp_data[s] = 0;
     end
   end
 
@@ -1028,6 +1034,8 @@ module brezice_cluster_tb;
                            pick(rate >= 3'd2, "data blocks", "data slots"), rate >= 3'd2 ? 370 : 590));
           skp_seen[p] = 1'b1;
           skp_count[p] = 0;
+          skp_sets[p]++;
+          skp_data[p] = 0;
         end else if (rate >= 3'd2 ? pipe_tx_sync[2 * p +: 2] == 2'b10 : is_data) begin
           skp_count[p]++;
         end
@@ -1044,6 +1052,7 @@ module brezice_cluster_tb;
         tx_ring_head[s] = (tx_ring_head[s] + 1) % RING;
         tx_ring_count[s]--;
         tx_checked++;
+        skp_data[p]++;
         tx_started[s] = 1'b1;
       end else if (tx_started[s]) begin
         fail($sformatf("slot %0d lane %0d: data word %08h matches no word taken four cycles before", s, p, plain));
@@ -1305,6 +1314,27 @@ module brezice_cluster_tb;
     end else begin
       $display("%s: links %08h in L0 after %0d cycles", what, links, cycle - start);
     end
+  endtask
+
+  // every lane of the links sends a SKP set in L0 and then eight checked data words
+  task automatic wait_skp_sets(input logic [31:0] links, input int limit, input string what);
+    longint start;
+    int missing;
+    start = cycle;
+    missing = 0;
+    while (missing >= 0 && cycle - start < longint'(limit)) begin
+      @(posedge pclk);
+      missing = -1;
+      for (int s = 0; s < lane_total; s++)
+        if (slot_link[s] >= 0 && links[slot_link[s]]
+            && (skp_sets[slot_lane[s]] == 0 || skp_data[slot_lane[s]] < 8))
+          missing = slot_lane[s];
+    end
+    if (missing >= 0)
+      fail($sformatf("%s: lane %0d had %0d SKP sets and %0d data words after the last one after %0d cycles",
+                     what, missing, skp_sets[missing], skp_data[missing], limit));
+    else
+      $display("%s: every lane done after %0d cycles", what, cycle - start);
   endtask
 
   // a status read ends at most 25 ns after its snapshot; three more ns cover
@@ -1771,6 +1801,10 @@ module brezice_cluster_tb;
     check_events(all & ~32'h8000_4000, '0, "other links after the link-down event");
     check_link_sts(all, "other links after the link-down event");
     irq_level(-1);
+
+    // COM reseeds the Gen1 scrambler and the three SKP symbols must leave it
+    // as it is, so the data after a SKP set is checked on every lane
+    wait_skp_sets(all, 8000, "SKP sets at Gen1");
   endtask
 
   // bifurcation run: tile 0 x8 with a x4 link in L0, then 2 x4, beside a
@@ -2109,15 +2143,47 @@ module brezice_cluster_tb;
       fail("irq low with enabled link-up events pending");
   endtask
 
+  bit decline_done = 1'b0;
+
+  // the partner advertises Gen5 through Configuration and drops to Gen1 as
+  // the link reaches L0, so it declines the speed change. Back at Gen5 it
+  // starts a recovery of its own, in which the tile must not ask again.
+  task automatic decline_speed_change(input int l);
+    wait (ll_link_up[l]);
+    #0.2;
+    partner_rate[l] = 3'd0;
+    link_partner_rate[l] = 0;
+    wait_link(l, 1'b0, 400, $sformatf("link %0d leaving L0 for a speed change", l));
+    wait_link(l, 1'b1, 4000, $sformatf("link %0d after the partner declined the speed change", l));
+    pclk_cycles(300);
+    if (!ll_link_up[l] || ll_link_rate[3 * l +: 3] != 3'd0)
+      fail($sformatf("link %0d after a declined speed change: link up %0b, rate %0d, expected L0 at Gen1", l,
+                     ll_link_up[l], ll_link_rate[3 * l +: 3]));
+
+    partner_rate[l] = 3'd4;
+    partner_recover[l] = 1'b1;
+    wait_link(l, 1'b0, 1500, $sformatf("link %0d in a recovery started by its partner", l));
+    partner_recover[l] = 1'b0;
+    wait_link(l, 1'b1, 4000, $sformatf("link %0d after a recovery started by its partner", l));
+    pclk_cycles(300);
+    if (!ll_link_up[l] || ll_link_rate[3 * l +: 3] != 3'd0)
+      fail($sformatf("link %0d after the partner's recovery: link up %0b, rate %0d, expected L0 at Gen1", l,
+                     ll_link_up[l], ll_link_rate[3 * l +: 3]));
+    decline_done = 1'b1;
+  endtask
+
   // training run: rates capped by either end, a reversed x4, a lane that
   // Polling drops, a far end outside a link's width, equalization
-  // acknowledged by single pulses, and a held Hot Reset
+  // acknowledged by single pulses, a held Hot Reset, and a speed change
+  // that the partner declines
   task automatic run_training();
     logic [31:0] all;
+    logic [31:0] declining;
     logic [31:0] data;
     longint start;
     bit held;
     tile_bifurcation[0] = 2;
+    tile_bifurcation[3] = 2;
     tile_bifurcation[4] = 2;
     tile_bifurcation[6] = 1;
     tile_bifurcation[7] = 2;
@@ -2125,6 +2191,7 @@ module brezice_cluster_tb;
       link_width[k] = 2;
       link_width[28 + k] = 2;
     end
+    link_width[14] = 2;
     link_width[16] = 1;
     link_width[17] = 1;
     link_target_width[17] = 1;
@@ -2144,6 +2211,8 @@ module brezice_cluster_tb;
     link_target_rate[30] = 1;
     link_target_rate[31] = 4;
     link_partner_rate[31] = 1;
+    link_target_rate[14] = 4;
+    declining = 32'h0000_4000;
     eq_pulse = 1'b1;
 
     // lane 0 of tile 0 acknowledges last, well after lane 1 has
@@ -2167,13 +2236,25 @@ module brezice_cluster_tb;
     partner_lanes[19] = 4'd1;
     partner_rate[19] = 3'd0;
     partner_rst_n[19] = 1'b1;
-    wait_links_up(all & ~32'h1_0000, 12000, "links at their common rates");
+
+    // link 14 declines its speed change meanwhile
+    fork
+      decline_speed_change(14);
+    join_none
+
+    wait_links_up(all & ~32'h1_0000 & ~declining, 12000, "links at their common rates");
     hclk_cycles(48);
-    check_link_sts(all & ~32'h1_0000, "links at their common rates");
-    links_held = all & ~32'h1_0000;
+    check_link_sts(all & ~32'h1_0000 & ~declining, "links at their common rates");
+    links_held = all & ~32'h1_0000 & ~declining;
     for (int p = 0; p < 2; p++)
       if (eq_done[p] == 0)
         fail($sformatf("lane %0d of link 0 was never equalized", p));
+
+    // a declined change is wanted again only after a directed retrain
+    wait (decline_done);
+    check_link_sts(declining, "link 14 after the declined speed change");
+    link_partner_rate[14] = 4;
+    reg_write(link_reg(14, LINK_CTRL), 32'h0001_0084);
 
     // Hot Reset of link 2 is held past its two ticks until released
     links_held[2] = 1'b0;
@@ -2208,6 +2289,8 @@ module brezice_cluster_tb;
     // link 16 is meanwhile still in Polling
     wait_links_up(32'h1_0000, 16000, "link 16 as x1");
     links_held[16] = 1'b1;
+    wait_links_up(declining, 6000, "link 14 after a directed retrain");
+    links_held |= declining;
     hclk_cycles(48);
     check_link_sts(all, "links at the end of training");
     check_events(all, 32'h4, "events after the Hot Reset of link 2");
