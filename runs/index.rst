@@ -308,6 +308,16 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `cluster_mutants_4 <cluster_mutants_4.rst>`_
+     - cluster
+     - 8ac10df
+     - bench and mutants, 29 of 30 and 19 of 20 caught (mutants 90 and 106 caught)
+     -
+     -
+     -
+     -
+     -
+     -
    * - `cluster_grt_3 <cluster_grt_3.rst>`_
      - cluster
      - 2bbe4ed, 4186993 (wire cut)

@@ -54,7 +54,7 @@ shift and capture at FF, on a fresh global route) and has not been routed.
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
 | static IR drop of the tile, functional | 0.4% share | VSS 0.343%, VDD 0.293% | tile_signoff_5, 3d0378c |
-| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | cluster_mutants_3, 2bbe4ed; cluster_signoff_4 |
+| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | cluster_mutants_4, 8ac10df |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
 | cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_4, d637c54 |
@@ -148,10 +148,10 @@ this pass still use 144.18 x 72.09 um.
   tile register.
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
-  would need (run `tile_mutants_3`). Four cluster mutants survive (8 of
-  the first set, 90, 106 and 108 of the control set, run
-  `cluster_mutants_3`); the control set's three were not worked on, since
-  that bar passes.
+  would need (run `tile_mutants_3`). Two cluster mutants survive (8 of
+  the first set and 108 of the control set, run `cluster_mutants_4`). Both
+  act on a crossing's acknowledge in a way that no port shows in a
+  simulation without delays.
 - The scan shift simulation has not been seen to fail on an unknown value
   through its driver.
 - The flow repeats exactly only on one machine. On a new machine the tile's
