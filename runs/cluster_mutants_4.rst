@@ -32,7 +32,7 @@ and on mutant 90 the irq run fails at the first SKP set on lane 6::
    BENCH FAIL irq t=9924000 cycle=9923: slot 6 lane 6: sent 5fc8 k 00, expected 5cf7 k 00
 
 ``signoff run signoff/brezice_cluster.toml -j 3 --only bench,mutants`` with
-the bench of commit 8ac10df::
+the bench of commit 61b2b34::
 
    PASS  bench        15 of 15 items passed, 177 s
    PASS  mutants      2 of 2 items passed, 982 s

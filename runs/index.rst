@@ -310,7 +310,7 @@ mode, in ps. Area is the standard-cell area without taps.
      -
    * - `cluster_mutants_4 <cluster_mutants_4.rst>`_
      - cluster
-     - 8ac10df
+     - 61b2b34
      - bench and mutants, 29 of 30 and 19 of 20 caught (mutants 90 and 106 caught)
      -
      -
