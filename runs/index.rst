@@ -378,6 +378,16 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 5,464 (cells)
+   * - `tile_signoff_6 <tile_signoff_6.rst>`_
+     - tile
+     - f5ee71e (rebuilt from synthesis)
+     - clean rebuild to GDS and views, then whole sign-off run, SIGNOFF PASS
+     - +7.1 (func), +80.5 (capture)
+     - 0
+     - +3.1
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,459 (cells)
    * - `cluster_grt_5 <cluster_grt_5.rst>`_
      - cluster
      - 3d0378c
