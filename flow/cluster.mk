@@ -139,13 +139,18 @@ $(CLUSTER)/4_cts.odb: $(STAMPS)/cluster_cts
 	@grep -E 'WNS' $(CLUSTER)/logs/4_3_repair.log
 
 # global route
+# The hold margin here is wider than the tree's. With 8 ps, fresh global
+# routes of clean builds read 3.3 to 7.2 ps of hold at the fast corner (runs
+# cluster_grt_3, cluster_grt_5, cluster_grt_6), and the last routed cluster
+# came out 1.3 ps short (run cluster_route_3).
+CLUSTER_GRT_HOLD_MARGIN ?= 12
 cluster-grt: $(CLUSTER)/5_1_grt.odb
 
 $(STAMPS)/cluster_grt: FORCE $(CLUSTER)/4_cts.odb flow/cluster/5_1_grt.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
-	$(call stamp,$^,CLUSTER_SDC CLUSTER_HOLD_MARGIN)
+	$(call stamp,$^,CLUSTER_SDC CLUSTER_GRT_HOLD_MARGIN)
 
 $(CLUSTER)/5_1_grt.odb: $(STAMPS)/cluster_grt
-	$(call openroad,$(CLUSTER),flow/cluster/5_1_grt.tcl,5_1_grt,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN))
+	$(call openroad,$(CLUSTER),flow/cluster/5_1_grt.tcl,5_1_grt,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_GRT_HOLD_MARGIN))
 	@grep -E 'GRT-0096|Total|WNS' $(CLUSTER)/logs/5_1_grt.log | tail -5
 
 # detailed route
