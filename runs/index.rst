@@ -403,7 +403,7 @@ mode, in ps. Area is the standard-cell area without taps.
      - 9d9ce52
      - clean build to global route on the views of tile_signoff_6; hold margin 8 ps against 12 ps at global route, tile check derate tried
      - +49.9, fresh global route
-     -
+     - 0
      - +9.7 (FF, func), +9.1 (shift and capture)
      - 0
      -

@@ -50,3 +50,11 @@ The tile's figures in ``runs/signoff.csv`` were rewritten by this run. As
 before, the drc deck ran on 36 of the 120 windows and left 14,763 markers
 in 15 rules that stock blocks break too unjudged, and LVS traced metal and
 vias to the cells' pins, since the kit has no LVS deck.
+
+The project's own checks on the same files (``make tile-measure
+tile-ir-shift tile-scan-shift``) pass with the figures of ``tile_eco_3``:
+utilization 55.31%, SLVT 4.94% of cells, hold buffers 3.05% of cell area,
+``pclk`` insertion 308.9 ps and skew 70.7 ps with derates, static drop in
+shift VDD 0.053% and VSS 0.056%, and all 16 chains shift (370 to 373 bits,
+within 0.20% of their group means). The layout picture is
+``tile_signoff_6.png``.

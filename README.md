@@ -10,14 +10,14 @@ eight tiles in a row along the PHY edge and adds the AHB-Lite register file
 for all 32 links, the shared timeout prescaler, the reset synchronizers and
 the interrupt. Modes are functional, scan shift and scan capture.
 
-![routed tile](runs/tile_eco_4.png)
+![routed tile](runs/tile_signoff_6.png)
 
-The routed tile (run `tile_eco_4`): lane columns in the south, the crossbar
+The routed tile (build of run `tile_signoff_6`): lane columns in the south, the crossbar
 (orange) at both ends of the band above them, the LTSSM bank and consensus
 arbiter (purple) at its centre, the tile's own registers along the north edge.
 
 The design is not signed off. The tile passes: its whole sign-off run
-(`tile_signoff_5`, on the files of `tile_eco_4`, rebuilt from synthesis on this machine)
+(`tile_signoff_6`, rebuilt from synthesis at f5ee71e)
 ends SIGNOFF PASS, and the tile's own checks (measurement, scan shift and
 static drop in shift) pass on the same files. The
 cluster's whole sign-off run (`cluster_signoff_4`, on the files of
@@ -41,19 +41,19 @@ shift and capture at FF, on a fresh global route) and has not been routed.
 | receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | bench workload runs, f317ab8 |
 | transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | bench workload runs, f317ab8 |
 | receive latency, `rx_latency_cycles` | at most 6 | 5 | bench workload runs, f317ab8 |
-| tile setup, slow corner, extracted | met in every mode | met: func +10.2 ps, capture +100.9 ps, shift +1,361.9 ps | tile_signoff_5, 3d0378c |
-| tile hold, fast and slow corners | met in every mode | met, +4.4 ps worst | tile_signoff_5, 3d0378c |
-| tile slew | at most 320 ps | met (532 ps on 5 pins in tile_signoff_3, before the 20% repair margin) | tile_signoff_5, 3d0378c |
-| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 308.4 ps, with the buffer on the `pclk` port | tile_eco_4, 3d0378c |
-| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 70.0 ps | tile_eco_4, 3d0378c |
-| tile utilization | 57% | 55.36% routed (57.10% in the 142.02 x 71.01 um outline given at freeze, 56.66% in 142.56 x 71.28 um) | tile_eco_4, 3d0378c |
-| SLVT share | at most 32% | 4.87% routed | tile_eco_4, 3d0378c |
-| hold-buffer area | at most 8% | 3.16% routed | tile_eco_4, 3d0378c |
-| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass (DRC on 36 of 120 windows) | tile_signoff_5, 3d0378c |
-| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_eco_4, 3d0378c |
+| tile setup, slow corner, extracted | met in every mode | met: func +7.1 ps, capture +80.5 ps, shift +1,379.8 ps | tile_signoff_6, f5ee71e |
+| tile hold, fast and slow corners | met in every mode | met, +3.1 ps worst | tile_signoff_6, f5ee71e |
+| tile slew | at most 320 ps | met (532 ps on 5 pins in tile_signoff_3, before the 20% repair margin) | tile_signoff_6, f5ee71e |
+| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 308.9 ps, with the buffer on the `pclk` port | tile_signoff_6, f5ee71e |
+| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 70.7 ps | tile_signoff_6, f5ee71e |
+| tile utilization | 57% | 55.31% routed (57.04% in the 142.02 x 71.01 um outline given at freeze, 56.6% in 142.56 x 71.28 um) | tile_signoff_6, f5ee71e |
+| SLVT share | at most 32% | 4.94% routed | tile_signoff_6, f5ee71e |
+| hold-buffer area | at most 8% | 3.05% routed | tile_signoff_6, f5ee71e |
+| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass (DRC on 36 of 120 windows) | tile_signoff_6, f5ee71e |
+| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_signoff_6, f5ee71e |
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
-| static IR drop of the tile, functional | 0.4% share | VSS 0.343%, VDD 0.293% | tile_signoff_5, 3d0378c |
+| static IR drop of the tile, functional | 0.4% share | VSS 0.344%, VDD 0.318% | tile_signoff_6, f5ee71e |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | cluster_mutants_4, 61b2b34 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
@@ -66,7 +66,7 @@ shift and capture at FF, on a fresh global route) and has not been routed.
 | cluster SLVT share and hold buffers | at most 32% and 8% | 5.03% and 3.13% for the whole cluster (top alone 6.06% and 4.11%) | cluster_route_3, 0f284f5 |
 | cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,722 | cluster_route_3, 0f284f5 |
 | static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_4, d637c54 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_eco_4, 3d0378c); cluster VDD 0.276%, VSS 0.320% (cluster_route_3, 0f284f5) | tile_eco_4, cluster_route_3 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_signoff_6, f5ee71e); cluster VDD 0.276%, VSS 0.320% (cluster_route_3, 0f284f5) | tile_signoff_6, cluster_route_3 |
 | cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_3, 0f284f5 |
 
 ## Using it
@@ -87,7 +87,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
 
 Open items stand in `signoff/pending`, each with its figure and run. The
-tile has none since `tile_signoff_4`, and `tile_signoff_5` passes with none. The cluster's rows come from
+tile has none since `tile_signoff_4`, and `tile_signoff_6` passes with none. The cluster's rows come from
 `cluster_signoff_4`, on the files of `cluster_route_3`, and its own checks
 on the same files.
 
@@ -154,12 +154,11 @@ this pass still use 144.18 x 72.09 um.
   simulation without delays.
 - The scan shift simulation has not been seen to fail on an unknown value
   through its driver.
-- The flow repeats exactly only on one machine. On a new machine the tile's
-  synthesis gave the same netlist, but global route and every stage after
-  it came out slightly different at the same thread counts (run
-  `tile_eco_4`), so a rebuilt tile needs its whole sign-off again, and the
-  cluster's routed files of record (`cluster_route_3`) rest on a tile that
-  no longer exists.
+- The flow repeats exactly only on one machine kind. One machine gave the
+  tile of `tile_eco_4`, slightly different from global route on; a rebuild
+  from an empty build folder on this machine gave the figures of
+  `tile_eco_3` again (run `tile_signoff_6`). A tile rebuilt elsewhere needs
+  its whole sign-off again.
 - The cluster's flow scripts repeat parts of the tile's stage scripts, and
   its swap stage repeats the repair procedures' swap stage.
 
