@@ -408,3 +408,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      -
      - 27,610 (cells of the top)
+   * - `cluster_route_4 <cluster_route_4.rst>`_
+     - cluster
+     - 5d782ef
+     - detailed route of cluster_grt_6 (B) to the end, swaps, finish, GDS; own checks
+     - +94.4 (sign-off, func), +281.8 (capture)
+     - 0
+     - +1.9 (FF, func), +1.8 (shift and capture)
+     - 0
+     - 0 (router)
+     - 27,610 (cells of the top)
