@@ -418,3 +418,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (router)
      - 27,610 (cells of the top)
+   * - `cluster_signoff_5 <cluster_signoff_5.rst>`_
+     - cluster
+     - 5d782ef (files of cluster_route_4)
+     - whole sign-off run, SIGNOFF PASS
+     - +94.4 (func), +281.8 (capture)
+     - 0
+     - +1.9 (func), +1.8 (shift and capture)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 27,610 (cells of the top)

@@ -16,22 +16,16 @@ The routed tile (build of run `tile_signoff_6`): lane columns in the south, the 
 (orange) at both ends of the band above them, the LTSSM bank and consensus
 arbiter (purple) at its centre, the tile's own registers along the north edge.
 
-The design is not signed off. The tile passes: its whole sign-off run
-(`tile_signoff_6`, rebuilt from synthesis at f5ee71e)
-ends SIGNOFF PASS, and the tile's own checks (measurement, scan shift and
-static drop in shift) pass on the same files. The
-cluster's whole sign-off run (`cluster_signoff_4`, on the files of
-`cluster_route_3`) ends SIGNOFF OPEN: 27 checks pass, drc and the timing
-audits among them, and two stay open, hold in func mode at FF on the
-`ll_tx_data` inputs of tile 1 (-1.3 ps on 55 endpoints) and slew on four
-repeaters of the scan hops into tile 0 (373.7 ps against 320 ps). Across
-the hierarchy, flat timing fails on the `pclk` skew (126.5 ps against
-100 ps) and on hold (-12.5 ps in func, -8.0 ps in shift and capture).
-Those cluster files were built on the tile of `tile_eco_3`, which was lost
-with its machine. The cluster's latest build, with a buffer at each tile
-trunk leaf and on the views of `tile_eco_4`, has reached global route
-(`cluster_grt_5`: func setup +112.5 ps, hold +7.2 ps in func and +3.8 ps in
-shift and capture at FF, on a fresh global route) and has not been routed.
+The design is not signed off as a whole. Both levels pass the `signoff`
+command: the tile's whole run (`tile_signoff_6`, rebuilt from synthesis at
+f5ee71e) and the cluster's (`cluster_signoff_5`, on the files of
+`cluster_route_4`, built at 5d782ef on that tile) end SIGNOFF PASS, and the
+own checks of measurement, scan shift and static drop in shift pass at both
+levels. The project's flat timing across the hierarchy fails on the same
+files: `pclk` skew is 147.5 ps against 100 ps, and hold at FF misses by
+6.6 ps in func (port inputs into the tiles' first registers, which the
+tile views pass with +1.9 ps) and by 18.2 ps in shift and capture (one scan
+input into the AHB slave), as listed in `signoff/pending`.
 `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
@@ -57,17 +51,17 @@ shift and capture at FF, on a fresh global route) and has not been routed.
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | cluster_mutants_4, 61b2b34 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
-| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_4, d637c54 |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 565.2 ps at tile 1's registers; tiles 278.9 to 283.9 ps each from their pin | cluster_route_3, 0f284f5 |
-| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 126.5 ps (tile 1 late against tile 6 early); tiles 65.9 to 66.3 ps each | cluster_route_3, 0f284f5 |
-| flat timing, slow setup and fast hold | met in every mode | setup met, func +7.1 ps, shift +922.2 ps, capture +124.2 ps; hold -12.5 ps in func (slice 1 into tile 1), -8.0 ps in shift and capture | cluster_route_3, 0f284f5 |
-| cluster setup and hold (sign-off) | met in every mode | setup met in every mode (func +128.4 ps, capture +138.9 ps); hold met in shift and capture (+3.2 ps) and at TT and SS, -1.3 ps at FF in func (55 endpoints, `ll_tx_data` into tile 1) | cluster_signoff_4, d637c54 |
-| cluster slew (sign-off) | at most 320 ps | 4 repeaters of the scan hops into tile 0 over, worst 373.7 ps | cluster_signoff_4, d637c54 |
-| cluster SLVT share and hold buffers | at most 32% and 8% | 5.03% and 3.13% for the whole cluster (top alone 6.06% and 4.11%) | cluster_route_3, 0f284f5 |
-| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,722 | cluster_route_3, 0f284f5 |
-| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_4, d637c54 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_signoff_6, f5ee71e); cluster VDD 0.276%, VSS 0.320% (cluster_route_3, 0f284f5) | tile_signoff_6, cluster_route_3 |
-| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_3, 0f284f5 |
+| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_5, 5d782ef |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 587.7 ps at the top's group 1 registers; tiles 274.3 to 274.4 ps each from their pin | cluster_route_4, 5d782ef |
+| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 147.5 ps (the top's group 1 registers late against tile 7 early); tiles 65.3 ps each | cluster_route_4, 5d782ef |
+| flat timing, slow setup and fast hold | met in every mode | setup met, func +7.1 ps, shift +905.1 ps, capture +274.2 ps; hold -6.6 ps in func (port inputs into the tiles' first registers), -18.2 ps in shift and capture (`scan_in[12]` into the AHB slave) | cluster_route_4, 5d782ef |
+| cluster setup and hold (sign-off) | met in every mode | met in every mode: setup func +94.4 ps, capture +281.8 ps, shift +1,303.5 ps; hold +1.9 ps in func and +1.8 ps in shift and capture at FF | cluster_signoff_5, 5d782ef |
+| cluster slew (sign-off) | at most 320 ps | met, worst 240.7 ps (4 pins at 373.7 ps in cluster_signoff_4, before the 100 um wire cut) | cluster_signoff_5, 5d782ef |
+| cluster SLVT share and hold buffers | at most 32% and 8% | 5.04% and 3.14% for the whole cluster (top alone 6.15% and 4.13%) | cluster_route_4, 5d782ef |
+| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 27,610 | cluster_route_4, 5d782ef |
+| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_5, 5d782ef |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.053%, VSS 0.056% (tile_signoff_6, f5ee71e); cluster VDD 0.276%, VSS 0.320% (cluster_route_4, 5d782ef) | tile_signoff_6, cluster_route_4 |
+| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_4, 5d782ef |
 
 ## Using it
 
@@ -78,7 +72,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (24 min 33 s from a fresh clone at 0222e08) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (33 min 59 s from a fresh clone at c7e244c, at low priority beside the cluster route) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
 | `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS: one detailed route to the end, then threshold swaps in place on its parasitics. `CLUSTER_ECO=1` adds the repair stage on the routed cluster, which routes every net again, and then caps the first route at two passes |
@@ -86,10 +80,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make flat-timing`, `cluster-measure`, `tile-ir-shift`, `cluster-ir-shift` | flat timing across the hierarchy, the cluster's SLVT and hold-buffer shares and the static drop in shift (`flow/measure.mk`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
 
-Open items stand in `signoff/pending`, each with its figure and run. The
-tile has none since `tile_signoff_4`, and `tile_signoff_6` passes with none. The cluster's rows come from
-`cluster_signoff_4`, on the files of `cluster_route_3`, and its own checks
-on the same files.
+Open items stand in `signoff/pending`, each with its figure and run. Since
+`tile_signoff_6` and `cluster_signoff_5` only the row of the project's flat
+timing (`cluster_route_4`) is left.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
@@ -121,31 +114,35 @@ this pass still use 144.18 x 72.09 um.
   The estimate itself is not corrected, and the clock balance of the top's
   registers against the tiles still rests on it.
 - Skew across the cluster, with common path pessimism removed, reads
-  126.5 ps against 100 ps, now between tiles 1 and 6: each tile's own tree
-  takes 66 ps with derates, and the trunk's branches to the two tiles differ
-  by the rest, beyond the plan's 88 ps budget. Against the top's registers
-  it read 127.3 ps in `cluster_route_2` (148.3 ps with the older balance). The top's
-  registers run about 24 ps further ahead of the tiles at the fast corner
-  than at the slow one, and the port budgets count from them, so an exact
-  slow-corner match (84.7 ps on placement parasitics, run
-  `cluster_balance_1`) cost 6,226 hold buffers, 9.13% of the top's area
-  against 8%. Budgeting that hold inside the tile would free the match, and
-  needs the tile built again.
+  147.5 ps against 100 ps in `cluster_route_4`, between the top's group 1
+  registers (late) and tile 7 (early); it was 126.5 ps between tiles 1 and
+  6 in `cluster_route_3`. Each tile's own tree takes 65 ps with derates,
+  and the trunk's branches and the top's registers differ by the rest,
+  beyond the plan's 88 ps budget. The top's registers run about 24 ps
+  further ahead of the tiles at the fast corner than at the slow one, and
+  the port budgets count from them, so an exact slow-corner match (84.7 ps
+  on placement parasitics, run `cluster_balance_1`) cost 6,226 hold
+  buffers, 9.13% of the top's area against 8%. Budgeting that hold inside
+  the tile would free the match, and needs the tile built again.
 - The tiles' timing views give their input pins no transition limit, so
-  until the cluster's constraints set one on the design, long top wires into
-  the tiles went unrepaired and unchecked by sign-off (up to 3.5 ns at tile
-  0's scan inputs). The routed cluster of record (`cluster_route_3`) started
-  from the balanced tree of `cluster_route_2`, placed before that limit and
-  the fanout limit, so the limits act there from the tree's repair on; a
-  clean build also places with them, which was taken to global route only
-  (`cluster_grt_3`). The wire cut at 100 um that should mend the last four
-  slew misses (commit 4186993) has not been through a detailed route.
-- The cluster's top has 26,722 cells of its own against the requirements'
-  estimate of 14,000 (locked limit 28,000); the wire cut adds about 700.
-- Flat hold misses by 12.5 ps in func on many slice-to-tile configuration
-  paths that the tile's view passes at its pins, and by 8.0 ps in shift and
-  capture on one scan input, whose port budget in flat timing counts from a
-  tile register.
+  the cluster's constraints set the kit's 320 ps on the design; before that,
+  long top wires into the tiles went unrepaired and unchecked by sign-off
+  (up to 3.5 ns at tile 0's scan inputs). With the limit, a fanout cap of
+  32 and wires cut at 100 um, the routed cluster has no pin over
+  (`cluster_route_4`).
+- The cluster's top has 27,610 cells of its own against the requirements'
+  estimate of 14,000 (locked limit 28,000), 888 more than in
+  `cluster_route_3`, mostly the wire cut and the 12 ps hold margin at
+  global route.
+- Flat hold misses by 6.6 ps in func on port inputs that go straight
+  into the tiles' first registers, where sign-off on the tile views reads
+  +1.9 ps. The views are written without derates, and the tile's own 5%
+  derates raise the hold at its inputs by 8.8 to 10.4 ps. Repairing that
+  at the top by raising the views' hold checks by a tenth took 5,315 hold
+  buffers against 1,831 at the tree stage, about 3,500 cells over the
+  locked limit (run `cluster_grt_6`); the fix belongs inside the tile. In
+  shift and capture, flat hold misses by 18.2 ps on one scan input into the
+  AHB slave, whose port budget in flat timing counts from a tile register.
 - Three tile mutants survive (the arbiter's own reset of two groups and one
   lane's freshness flag); the interface does not state what a test of them
   would need (run `tile_mutants_3`). Two cluster mutants survive (8 of
