@@ -110,14 +110,14 @@ proc idle_scan_hops {} {
 }
 
 # scan chains on the test clocks, chain c on tclk(c div 4)
-proc scan_chain_delays {} {
+proc scan_chain_delays {{input_hold 0}} {
   foreach group {0 1 2 3} {
     set chains [lmap chain {0 1 2 3} {expr {4 * $group + $chain}}]
     set inputs [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
     set outputs [get_ports [lmap chain $chains {format {scan_out[%d]} $chain}]]
     set outside [at_mean_arrival tclk$group]
     set_input_delay {*}$outside -max 250 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $input_hold $inputs
     set_output_delay {*}$outside -max 250 $outputs
     set_output_delay {*}$outside -min 0 $outputs
   }

@@ -24,7 +24,13 @@ source [file join [file dirname [info script]] brezice_cluster_common.sdc]
 
 bound_crossings
 idle_scan_hops
-scan_chain_delays
+
+# The repair holds the scan inputs 30 ps past their budget. Flat timing counts
+# that budget from the mean test clock arrival over the tiles' flops too,
+# which sits before the top's own, and in run cluster_route_4 scan_in[12]
+# held by -18.2 ps into the AHB slave's first scan flop where sign-off on the
+# tile views read +1.8 ps.
+scan_chain_delays -30
 scan_enable_window 8000
 
 # Repair splits nets of more than 32 loads. A scan enable net of 87 loads in

@@ -24,21 +24,29 @@ set_load 10 [concat $link_inputs $link_outputs $cluster_inputs $cluster_outputs 
 # the link layer and the cluster are built to the same insertion delay.
 set outside [at_mean_arrival $port_clock]
 
+# Inputs hold for data that arrives up to 40 ps before the mean arrival. In
+# the cluster the tiles' clocks come through different trunk branches with
+# their own derates, the top's registers run ahead of the tiles' at the fast
+# corner, and the timing views carry no derates inside the tile. In the flat
+# timing of run cluster_route_4 ll_tx_data[250] held by -6.6 ps into tile 0,
+# where the tile alone read +10.5 ps.
+set input_hold -40
+
 # pipe, south edge
 set_input_delay {*}$outside -max 420 $pipe_inputs
-set_input_delay {*}$outside -min 0 $pipe_inputs
+set_input_delay {*}$outside -min $input_hold $pipe_inputs
 set_output_delay {*}$outside -max 420 $pipe_outputs
 set_output_delay {*}$outside -min 0 $pipe_outputs
 
 # link layer, north edge
 set_input_delay {*}$outside -max 570 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min $input_hold $link_inputs
 set_output_delay {*}$outside -max 570 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # configuration, status, events, tick and reset
 set_input_delay {*}$outside -max 500 $cluster_inputs
-set_input_delay {*}$outside -min 0 $cluster_inputs
+set_input_delay {*}$outside -min $input_hold $cluster_inputs
 set_output_delay {*}$outside -max 500 $cluster_outputs
 set_output_delay {*}$outside -min 0 $cluster_outputs
 
