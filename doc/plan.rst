@@ -811,6 +811,20 @@ derate. Inside the tile a PIPE path has 1.0 - 0.42 - 0.03 = 0.55 ns and a
 link-layer path 0.40 ns. On ``hclk`` an AHB-Lite path has 2.0 - 1.1 - 0.06 =
 0.84 ns inside the cluster.
 
+The minimum delays are 0 at the cluster's ports. The tile holds its PIPE,
+link-layer and cluster inputs for data that arrives up to 40 ps before its
+mean register arrival (a minimum input delay of -40 ps), so the hold at
+those inputs is repaired inside the tile and not by buffers at the top. In
+the cluster the eight tiles take their clocks through different trunk
+branches, whose late and early arrivals at the fast corner differed by up
+to 34 ps between tiles 0 and 2 (run ``cluster_route_4``). The timing views
+carry no derates inside the tile, and the derates raise the hold at its
+link-layer inputs by 9 to 10 ps. Flat timing of that run missed hold by
+6.6 ps at ``ll_tx_data[250]`` into tile 0, where the tile alone read
++10.5 ps. The cluster's repair likewise holds its scan inputs 30 ps past
+their budget, because flat timing counts that budget from the mean test
+clock arrival over the tiles' flops too, which lies before the top's own.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -832,13 +846,27 @@ derates, and the cluster then has 60 + 10 + 18 = 88 ps against 100 ps. Each of
 the four group trees in the tile is balanced from the tile's centre.
 
 The top's own registers hang from four clock muxes fed at the trunk's root,
-and chains of SLVT buffers behind each mux bring their mean arrival to the
-tiles' registers at the slow corner, plus 16 ps. The top's registers gain
-about 24 ps more than the tiles' between the fast and the slow corner, and
-the port budgets count from the mean arrival at the top's registers, so an
-exact match at the slow corner would leave them 24 to 29 ps ahead at the fast
-corner and cost that much hold at every port into the tiles. The 16 ps split
-the difference between the skew limit and the hold-buffer limit of the top.
+and chains of SLVT buffers behind each mux bring their mean arrival at the
+slow corner to the tiles' registers, less 18 ps on the placement estimate
+of the trunk. That estimate put the trunk 15 ps late at the tile pins in run
+``cluster_route_4``, where the top's registers, set 16 ps after the match,
+ran 32 ps after the tiles' mean and 147.5 ps of skew stood between them and
+tile 7. The new offset centres them between the tiles' earliest and latest
+registers. The top's registers gain about 24 ps more than the tiles' between
+the fast and the slow corner, and the port budgets count from the mean
+arrival at the top's registers, so at the fast corner they run about 22 ps
+ahead of the tiles. Each tile holds its inputs for data 40 ps early (Port
+budgets), which covers that lead, where the same lead repaired at the top
+had cost 6,226 hold buffers (run ``cluster_balance_1``).
+
+The routed trunk does not keep the estimate's balance. In run
+``cluster_route_4`` the tiles' ``pclk`` pins were reached between 242.2 ps
+(tile 7) and 269.5 ps (tile 0) at the slow corner, the middle of early and
+late arrival. The incremental global route after the repair had moved nine
+trunk nets, one of them the 152 um run that feeds tiles 0 and 1, from M6
+to M4. The global-route stage now routes the repaired design afresh, which
+keeps every trunk on M5 to M7, and reports any trunk net with more than
+20 um below M5.
 
 The wire estimates of placement and global route do not see the trunks'
 double spacing. On the extracted route of run ``cluster_route_2`` the trunk

@@ -98,13 +98,15 @@ $(CASES)/cluster_floating_supply.txt: $(STAMPS)/case_cluster_floating_supply
 TILE_CLOCK_LATENCY ?= 333
 
 # How far the top's registers are set after the tiles' at the slow corner, in
-# ps. The top's chains gain about 24 ps more than the tiles' trees between the
-# fast and the slow corner, so a match at the slow corner leaves the top's
-# registers ahead at the fast corner, and the port budgets, which count from
-# them, lose that much hold. With 16 ps they run about 16 ps ahead, and the
-# repair needs 2,023 hold buffers against 6,226 at an exact match, which took
-# the top over its hold-buffer limit (run cluster_balance_1).
-TOP_CLOCK_OFFSET ?= 16
+# ps, on the placement estimate of the trunk. That estimate put the trunk
+# 15 ps later at the tile pins than the extracted route of run
+# cluster_route_4, where an offset of 16 left the top's registers 32 ps after
+# the tiles' mean, and the skew across the cluster read 147.5 ps between the
+# top and tile 7. Centred between the tiles' earliest and latest registers,
+# the top's sit 34 ps earlier. They then run about 22 ps ahead of the tiles at
+# the fast corner, and the tiles take the hold that this costs at their
+# inputs (their minimum input delay is -40 ps).
+TOP_CLOCK_OFFSET ?= -18
 
 cluster-cts: $(CLUSTER)/4_cts.odb
 

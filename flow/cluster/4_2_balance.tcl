@@ -130,15 +130,13 @@ foreach inst [$block getInsts] {
 # target
 # The tiles' registers sit behind the trunk and the tile's own tree. The
 # top's registers are brought to their mean arrival at the slow corner, where
-# the skew limit applies, plus a small offset. The tile's latency is the
-# middle of its earliest and latest register in its slow view. Between the
-# fast and the slow corner the top's chains gain about 24 ps more than the
-# trunk and the tiles' trees, so at an exact match the top's registers run
-# 24 to 29 ps ahead at the fast corner. The port budgets count from the mean
-# arrival at the top's registers, so hold at the ports lost that much, and
-# its repair took the top's hold buffers to 9.1% of its area. The offset
-# halves that lead. Matched at the fast corner instead, the skew across the
-# cluster read 148 ps.
+# the skew limit applies, plus an offset (TOP_CLOCK_OFFSET, negative to set
+# them earlier). The tile's latency is the middle of its earliest and latest
+# register in its slow view. Between the fast and the slow corner the top's
+# chains gain about 24 ps more than the trunk and the tiles' trees, so the
+# top's registers run ahead at the fast corner by that much more than at the
+# slow one. The port budgets count from them, and the tiles hold their inputs
+# for data that early.
 set balance_corner slow
 set tile_latency [expr {$::env(TILE_CLOCK_LATENCY) * 1e-12}]
 set view $::env(TILE_VIEWS)/brezice_tile_slow.lib

@@ -49,6 +49,32 @@ detailed_placement
 connect_supplies
 global_route -end_incremental
 check_placement -verbose
+
+# The incremental route lays nets that it reroutes within the signal layers,
+# and in run cluster_route_4 it had moved nine trunk nets to M4. One of them
+# fed tiles 0 and 1, which then clocked 27 ps later than tiles 6 and 7 at the
+# slow corner. A fresh route of the repaired design keeps the trunks on M5
+# to M7.
+global_route -congestion_iterations 50 -critical_nets_percentage 0 \
+  -congestion_report_file $design_dir/reports/5_1_congestion_final.rpt
+set block [ord::get_db_block]
+set low_trunks 0
+foreach net [$block getNets] {
+  if {![string match clock_trunk_net_* [$net getName]]} {
+    continue
+  }
+  set low_length 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] < 5} {
+      set box [$guide getBox]
+      incr low_length [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  if {$low_length > 20 * [$block getDbUnitsPerMicron]} {
+    incr low_trunks
+  }
+}
+puts "trunk nets with more than 20 um of guides below M5: $low_trunks"
 write_db $design_dir/5_1_grt.odb
 
 estimate_parasitics -global_routing
