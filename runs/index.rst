@@ -428,3 +428,33 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 27,610 (cells of the top)
+   * - `tile_signoff_7 <tile_signoff_7.rst>`_
+     - tile
+     - 5ababac
+     - rebuilt from floorplan with inputs held for data 40 ps early, then whole sign-off run, SIGNOFF FAIL (stale GDS, setup, slew)
+     - -0.9 (func)
+     - -0.9
+     - +3.9
+     - 0
+     - 0 (router); drc and lvs on the old GDS
+     - 5,585 (cells)
+   * - `tile_signoff_8 <tile_signoff_8.rst>`_
+     - tile
+     - b4beef1 (swap stage for sign-off's margins)
+     - swaps, finish, GDS and views again, whole sign-off run, SIGNOFF PASS
+     - +5.2 (func), +61.2 (capture)
+     - 0
+     - +3.9
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,585 (cells)
+   * - `cluster_grt_7 <cluster_grt_7.rst>`_
+     - cluster
+     - 68a8594
+     - placement to global route on the tile of tile_signoff_7, top clock offset -18 ps (A) against 16 ps (B), fresh global route after the repair
+     - +52.1 (A), +9.1 (B), estimate
+     - 0
+     - +9.3 (A), +10.1 (B), FF, estimate
+     - 0
+     -
+     - 25,964 (A), 26,359 (B) cells of the top

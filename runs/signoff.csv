@@ -22,16 +22,16 @@ brezice_tile,bench_cycles,26840
 brezice_tile,bench_lane_words_per_kcycle,984
 brezice_tile,bench_ll_tx_words_per_kcycle,981
 brezice_tile,bench_rx_latency_cycles,5
-brezice_tile,cell_area_um2,5458.68
+brezice_tile,cell_area_um2,5585.07
 brezice_tile,core_area_um2,9931.46
 brezice_tile,die_area_um2,10393.9
 brezice_tile,excepted_endpoints,4547
 brezice_tile,exceptions,6
-brezice_tile,hold_slack_ns,0.003097
+brezice_tile,hold_slack_ns,0.003886
 brezice_tile,multicycles,2
 brezice_tile,period_ns,1
-brezice_tile,power_mw,19.2991
-brezice_tile,setup_slack_ns,0.007089
+brezice_tile,power_mw,19.4671
+brezice_tile,setup_slack_ns,0.0052
 brezice_tile,synth_cells,32140
 brezice_tile,timed_endpoints,44255
-brezice_tile,wire_length_um,249272
+brezice_tile,wire_length_um,256168
