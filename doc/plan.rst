@@ -739,6 +739,13 @@ to 5,490.4 um\ :sup:`2`, 55.28% of the present core. In the 139.86 x 68.85 um
 core that would be 57.02%, and the next 2:1 die, 142.56 x 71.28 um with a
 140.40 x 69.12 um core, gives 56.6%.
 
+Since the tile holds its inputs for data 40 ps early (Port budgets), the
+routed tile of run ``tile_signoff_8`` holds 5,619.2 um\ :sup:`2` of cells and
+taps, 56.58% of the present 142.02 x 69.93 um core. No smaller 2:1 die stays
+at or below 57%: the next one down, 143.64 x 71.82 um with a 141.48 x 69.66
+um core, gives 57.02%. The 144.18 x 72.09 um die of the layouts is therefore
+the outline for the limits.
+
 Size parameter
 ~~~~~~~~~~~~~~
 
@@ -866,7 +873,12 @@ late arrival. The incremental global route after the repair had moved nine
 trunk nets, one of them the 152 um run that feeds tiles 0 and 1, from M6
 to M4. The global-route stage now routes the repaired design afresh, which
 keeps every trunk on M5 to M7, and reports any trunk net with more than
-20 um below M5.
+20 um below M5. In run ``cluster_route_5`` the pins were reached between
+247.7 ps and 262.5 ps, tiles 2 and 3 last, and the skew across the cluster
+read 114.8 ps. Each tile keeps 66.8 ps of its own, and the derates on the
+230 ps of trunk that two tiles do not share add about 23 ps, so the trunk's
+balance and the top's registers have about 10 ps between them. The 88 ps of
+the budget above rested on 180 ps of unshared trunk and a 60 ps tile.
 
 The wire estimates of placement and global route do not see the trunks'
 double spacing. On the extracted route of run ``cluster_route_2`` the trunk

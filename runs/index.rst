@@ -440,7 +440,7 @@ mode, in ps. Area is the standard-cell area without taps.
      - 5,585 (cells)
    * - `tile_signoff_8 <tile_signoff_8.rst>`_
      - tile
-     - b4beef1 (swap stage for sign-off's margins)
+     - 6a6a1d8 (swap stage for sign-off's margins)
      - swaps, finish, GDS and views again, whole sign-off run, SIGNOFF PASS
      - +5.2 (func), +61.2 (capture)
      - 0
@@ -458,3 +458,23 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      -
      - 25,964 (A), 26,359 (B) cells of the top
+   * - `cluster_route_5 <cluster_route_5.rst>`_
+     - cluster
+     - 68a8594 (tile of 6a6a1d8)
+     - detailed route of cluster_grt_7 (A) to the end, swaps, finish, GDS; own checks, flat skew 114.8 ps
+     - +57.8 (sign-off, func), +282.6 (capture)
+     - 0
+     - +9.7 (FF); flat +3.9
+     - 0
+     - 0 (router)
+     - 25,964 (cells of the top)
+   * - `cluster_signoff_6 <cluster_signoff_6.rst>`_
+     - cluster
+     - 68a8594 (files of cluster_route_5)
+     - whole sign-off run, SIGNOFF PASS
+     - +57.8 (func), +282.6 (capture)
+     - 0
+     - +9.7 (every mode)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 25,964 (cells of the top)
