@@ -134,7 +134,9 @@ benches' plusargs (``+test=NAME``).
        against 100 ps.
      - own skew script with derates, tile and cluster
      - the tile's first tree reads 71.7 ps, within the 80 ps limit but over
-       the 60 ps planned; the cluster is open
+       the 60 ps planned; the cluster reads 114.8 ps in run
+       ``cluster_route_5`` (tiles 66.8 ps each, 200 ps of unshared trunk,
+       pins within 14.8 ps) and is open
    * - R12
      - An outline set at 57% on the synthesized netlist places at 63% after
        the ``SDFH`` swap and routes at 68 to 80%.

@@ -876,8 +876,8 @@ keeps every trunk on M5 to M7, and reports any trunk net with more than
 20 um below M5. In run ``cluster_route_5`` the pins were reached between
 247.7 ps and 262.5 ps, tiles 2 and 3 last, and the skew across the cluster
 read 114.8 ps. Each tile keeps 66.8 ps of its own, and the derates on the
-230 ps of trunk that two tiles do not share add about 23 ps, so the trunk's
-balance and the top's registers have about 10 ps between them. The 88 ps of
+200 ps of trunk that two tiles do not share add about 20 ps, so the trunk's
+balance and the top's registers have about 13 ps between them. The 88 ps of
 the budget above rested on 180 ps of unshared trunk and a 60 ps tile.
 
 The wire estimates of placement and global route do not see the trunks'

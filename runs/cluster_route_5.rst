@@ -113,9 +113,10 @@ final files:
      - 25,964
 
 Flat hold now passes: the worst path in every mode is inside a tile, at the
-tile's own +3.9 ps. The skew still fails. A centred top, 9 ps later, would
-bring it to about 106 ps; the rest is the late branch to tiles 2 and 3 and
-the top's own spread of 43 ps. Each tile keeps 66.8 ps of its own, and 5%
-derates on the 230 ps of trunk that two tiles do not share add about 23 ps,
-so the budget left for the trunk's balance and the top's registers is about
-10 ps.
+tile's own +3.9 ps. The skew still fails. Between the tiles alone, tile 2
+late (556.6 ps) against tile 7 early (440.1 ps) already reads 110.9 ps, so
+the late branch to tiles 2 and 3 is the first cause; the top's registers,
+9 ps early and spread over 43 ps, are the second. Each tile keeps 66.8 ps of its own, and 5%
+derates on the 200 ps of trunk that two tiles do not share (the pins at
+about 250 ps, the shared root about 55 ps) add about 20 ps, so the budget
+left for the trunk's balance and the top's registers is about 13 ps.

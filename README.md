@@ -117,10 +117,11 @@ the plan's tile outline section).
   the top's group 0 registers (early); it was 147.5 ps in `cluster_route_4`
   before the top's registers were centred and the trunk kept off M4. Each
   tile's own tree takes 66.8 ps with derates, and the 5% derates on the
-  230 ps of trunk that two tiles do not share add about 23 ps, which leaves
-  about 10 ps for the trunk's balance and the top's registers. The routed
+  200 ps of trunk that two tiles do not share add about 20 ps, which leaves
+  about 13 ps for the trunk's balance and the top's registers. The routed
   trunk reaches tiles 2 and 3 up to 15 ps after the others, for a reason not
-  yet traced, and the top's registers, balanced on placement estimates in
+  yet traced, so tile 2 against tile 7 alone reads 110.9 ps, and the top's
+  registers, balanced on placement estimates in
   20 ps steps, spread over 43 ps and sit 9 ps before the tiles' mean. A
   closer match needs the trunk and the top's chains balanced on routed
   delays, which the flow does not do.
