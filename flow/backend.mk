@@ -82,12 +82,12 @@ $(TILE)/5_3_eco.odb: $(STAMPS)/tile_eco
 # wire moves and the extracted parasitics still hold.
 tile-swap: $(TILE)/5_4_swap.odb
 
-$(STAMPS)/tile_swap: FORCE $(TILE)/5_3_eco.odb flow/tile/5_4_swap.tcl $(common) $(eco_procs) $(TILE_SDC) $(constraints)
+$(STAMPS)/tile_swap: FORCE $(TILE)/5_3_eco.odb flow/tile/5_4_swap.tcl flow/clock_swap.tcl $(common) $(eco_procs) $(TILE_SDC) $(constraints)
 	$(call stamp,$^,TILE_SDC)
 
 $(TILE)/5_4_swap.odb: $(STAMPS)/tile_swap
 	$(call openroad,$(TILE),flow/tile/5_4_swap.tcl,5_4_swap,$(TILE_SDC))
-	@grep -E '^(before|after|eco):' $(TILE)/logs/5_4_swap.log
+	@grep -E '^(before|after|eco|clock swap):' $(TILE)/logs/5_4_swap.log
 
 # fill, final database, abstract, netlist and parasitics
 # The finish reads the repaired database, or with TILE_ECO=0 the routed one.

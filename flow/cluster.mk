@@ -16,6 +16,9 @@ cluster_constraints := $(wildcard constraints/brezice_cluster_*.sdc)
 tile_lef := $(TILE_VIEWS)/brezice_tile.lef
 tile_views := $(tile_lef) $(wildcard $(foreach corner,slow fast,$(TILE_VIEWS)/brezice_tile_$(corner).lib))
 cluster_env := TILE_LEF=$(tile_lef) TILE_VIEWS=$(TILE_VIEWS)
+# Every stage that times the design reads the views, so each of their stamps
+# names them. The balance, repair, global and detailed route stamps once left
+# them out, and on a new tile a build then kept the old balance and route.
 cluster_common := flow/cluster/views.tcl flow/cluster/rc.tcl
 
 # floorplan and grid
@@ -119,7 +122,7 @@ $(CLUSTER)/4_1_cts.odb: $(STAMPS)/cluster_tree
 	@grep -E '^trunk|^tree' $(CLUSTER)/logs/4_1_cts.log
 
 $(STAMPS)/cluster_balance: FORCE $(CLUSTER)/4_1_cts.odb flow/cluster/4_2_balance.tcl $(cluster_common) $(common) $(cluster_constraints)
-	$(call stamp,$^,TILE_CLOCK_LATENCY TOP_CLOCK_OFFSET)
+	$(call stamp,$^ $(tile_views),TILE_CLOCK_LATENCY TOP_CLOCK_OFFSET)
 
 $(CLUSTER)/4_2_balance.odb: $(STAMPS)/cluster_balance
 	$(call openroad,$(CLUSTER),flow/cluster/4_2_balance.tcl,4_2_balance,$(CLUSTER_SDC),$(cluster_env) TILE_CLOCK_LATENCY=$(TILE_CLOCK_LATENCY) \
@@ -134,7 +137,7 @@ $(CLUSTER)/4_2_balance.odb: $(STAMPS)/cluster_balance
 CLUSTER_HOLD_MARGIN ?= 8
 
 $(STAMPS)/cluster_cts: FORCE $(CLUSTER)/4_2_balance.odb flow/cluster/4_3_repair.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
-	$(call stamp,$^,CLUSTER_SDC CLUSTER_HOLD_MARGIN)
+	$(call stamp,$^ $(tile_views),CLUSTER_SDC CLUSTER_HOLD_MARGIN)
 
 $(CLUSTER)/4_cts.odb: $(STAMPS)/cluster_cts
 	$(call openroad,$(CLUSTER),flow/cluster/4_3_repair.tcl,4_3_repair,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_HOLD_MARGIN))
@@ -149,7 +152,7 @@ CLUSTER_GRT_HOLD_MARGIN ?= 12
 cluster-grt: $(CLUSTER)/5_1_grt.odb
 
 $(STAMPS)/cluster_grt: FORCE $(CLUSTER)/4_cts.odb flow/cluster/5_1_grt.tcl flow/cluster/trunk_derate.tcl $(cluster_common) $(common) $(CLUSTER_SDC) $(cluster_constraints)
-	$(call stamp,$^,CLUSTER_SDC CLUSTER_GRT_HOLD_MARGIN)
+	$(call stamp,$^ $(tile_views),CLUSTER_SDC CLUSTER_GRT_HOLD_MARGIN)
 
 $(CLUSTER)/5_1_grt.odb: $(STAMPS)/cluster_grt
 	$(call openroad,$(CLUSTER),flow/cluster/5_1_grt.tcl,5_1_grt,$(CLUSTER_SDC),$(cluster_env) HOLD_MARGIN=$(CLUSTER_GRT_HOLD_MARGIN))
@@ -165,7 +168,7 @@ CLUSTER_FIRST_ROUTE_PASSES ?= $(if $(filter 1,$(CLUSTER_ECO)),1,$(CLUSTER_ROUTE_
 cluster-route: $(CLUSTER)/5_2_route.odb
 
 $(STAMPS)/cluster_route: FORCE $(CLUSTER)/5_1_grt.odb flow/cluster/5_2_route.tcl $(cluster_common) $(common) $(eco_procs) $(CLUSTER_SDC)
-	$(call stamp,$^,CLUSTER_SDC CLUSTER_FIRST_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
+	$(call stamp,$^ $(tile_views),CLUSTER_SDC CLUSTER_FIRST_ROUTE_PASSES CLUSTER_ROUTE_THREADS)
 
 $(CLUSTER)/5_2_route.odb: $(STAMPS)/cluster_route
 	$(call openroad,$(CLUSTER),flow/cluster/5_2_route.tcl,5_2_route,$(CLUSTER_SDC),$(cluster_env) \
@@ -209,14 +212,14 @@ cluster-swap: $(CLUSTER)/5_4_swap.odb
 cluster_swap_input := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_3_eco,$(CLUSTER)/5_2_route)
 cluster_swap_spef := $(if $(filter 1,$(CLUSTER_ECO)),$(CLUSTER)/5_3_eco_after.spef,$(CLUSTER)/5_2_route.spef)
 
-$(STAMPS)/cluster_swap: FORCE $(cluster_swap_input).odb flow/cluster/5_4_swap.tcl $(cluster_common) $(common) $(eco_procs) \
+$(STAMPS)/cluster_swap: FORCE $(cluster_swap_input).odb flow/cluster/5_4_swap.tcl flow/clock_swap.tcl $(cluster_common) $(common) $(eco_procs) \
     $(CLUSTER_SDC) $(cluster_constraints)
 	$(call stamp,$^ $(tile_views),CLUSTER_SDC)
 
 $(CLUSTER)/5_4_swap.odb: $(STAMPS)/cluster_swap
 	$(call openroad,$(CLUSTER),flow/cluster/5_4_swap.tcl,5_4_swap,$(CLUSTER_SDC),$(cluster_env) \
 	  ROUTED_DB=$(cluster_swap_input).odb ROUTED_SPEF=$(cluster_swap_spef))
-	@grep -E '^(before|after|eco):' $(CLUSTER)/logs/5_4_swap.log
+	@grep -E '^(before|after|eco|clock swap):' $(CLUSTER)/logs/5_4_swap.log
 
 cluster_routed := $(CLUSTER)/5_4_swap.odb
 

@@ -27,11 +27,11 @@ brezice_tile,core_area_um2,9931.46
 brezice_tile,die_area_um2,10393.9
 brezice_tile,excepted_endpoints,4547
 brezice_tile,exceptions,6
-brezice_tile,hold_slack_ns,0.003886
+brezice_tile,hold_slack_ns,0.002829
 brezice_tile,multicycles,2
 brezice_tile,period_ns,1
-brezice_tile,power_mw,19.4671
-brezice_tile,setup_slack_ns,0.0052
+brezice_tile,power_mw,19.2852
+brezice_tile,setup_slack_ns,0.00952
 brezice_tile,synth_cells,32140
 brezice_tile,timed_endpoints,44255
 brezice_tile,wire_length_um,256168

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/corners.tcl
 source flow/common/eco.tcl
+source flow/clock_swap.tcl
 
 set design_dir $::env(DESIGN_DIR)
 read_db $design_dir/5_3_eco.odb
@@ -105,6 +106,16 @@ proc setup_swap {block margin hold_room} {
 }
 
 set block [ord::get_db_block]
+
+# pclk tree
+# The tree was balanced on placement estimates in steps of one BUFx12, about
+# 20 ps, and its registers spread over 28 ps on the route's parasitics.
+set sinks [dict create]
+foreach pin [get_pins [all_registers -clock pclk -clock_pins]] {
+  dict set sinks [get_full_name $pin] {0 0}
+}
+clock_swap_balance $sinks pclk 40 3 4
+
 slew_swap $block 320
 setup_swap $block 5 15
 report_check_types -max_slew -violators -digits 1
