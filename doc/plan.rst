@@ -880,6 +880,20 @@ read 114.8 ps. Each tile keeps 66.8 ps of its own, and the derates on the
 balance and the top's registers have about 13 ps between them. The 88 ps of
 the budget above rested on 180 ps of unshared trunk and a 60 ps tile.
 
+Both levels are therefore balanced once more on the routed database, by
+threshold swaps in place, before the swap stage's own repairs. The kit's
+three flavours of a cell share footprint and pins, so no wire moves and the
+route's parasitics still hold. A cell of the ``pclk`` tree turns one flavour
+slower where every sink below it clocks early, or faster where every sink
+below it clocks late, as long as its subtree stays inside the present spread
+of late and early arrivals at the slow corner. In the tile the sinks are the
+register clock pins; the tree's cells were all SLVT except the clock muxes,
+so mostly the early side moves. In run ``tile_signoff_9`` 209 cells changed
+flavour and the tile's skew fell from 72.3 ps to 56.8 ps. In the cluster the
+sinks are the top's registers, grouped by their clock mux, and each tile's
+``pclk`` pin behind the middle of its own tree's delay. Pairs within one
+group are left out, since their common path is long.
+
 The wire estimates of placement and global route do not see the trunks'
 double spacing. On the extracted route of run ``cluster_route_2`` the trunk
 reached tile 7's ``pclk`` pin 23 ps earlier at the fast corner than on the

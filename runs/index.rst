@@ -448,6 +448,16 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 5,585 (cells)
+   * - `tile_signoff_9 <tile_signoff_9.rst>`_
+     - tile
+     - 6a078ab (clock flavour balance)
+     - swaps with the tree's flavour balance, finish, GDS and views, whole sign-off run, SIGNOFF PASS; own skew 56.8 ps
+     - +9.5 (func), +79.2 (capture)
+     - 0
+     - +2.8
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,585 (cells)
    * - `cluster_grt_7 <cluster_grt_7.rst>`_
      - cluster
      - 68a8594

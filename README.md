@@ -10,16 +10,16 @@ eight tiles in a row along the PHY edge and adds the AHB-Lite register file
 for all 32 links, the shared timeout prescaler, the reset synchronizers and
 the interrupt. Modes are functional, scan shift and scan capture.
 
-![routed tile](runs/tile_signoff_8.png)
+![routed tile](runs/tile_signoff_9.png)
 
-The routed tile (build of run `tile_signoff_8`): lane columns in the south, the crossbar
+The routed tile (build of run `tile_signoff_9`): lane columns in the south, the crossbar
 (orange) at both ends of the band above them, the LTSSM bank and consensus
 arbiter (purple) at its centre, the tile's own registers along the north edge.
 
 The design is not signed off as a whole. Both levels pass the `signoff`
-command: the tile's whole run (`tile_signoff_8`, its inputs now held for
-data 40 ps early) and the cluster's (`cluster_signoff_6`, on the files of
-`cluster_route_5`, built on that tile) end SIGNOFF PASS, and the own checks
+command: the tile's whole run (`tile_signoff_9`, its tree now balanced on
+the route) and the cluster's (`cluster_signoff_6`, on the files of
+`cluster_route_5`, built on the tile of `tile_signoff_8`) end SIGNOFF PASS, and the own checks
 of measurement, scan shift and static drop in shift pass at both levels.
 The project's flat timing across the hierarchy now meets setup and hold in
 every mode on the same files, and fails only on `pclk` skew, 114.8 ps
@@ -33,19 +33,19 @@ against 100 ps (147.5 ps before), as listed in `signoff/pending`.
 | receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | bench workload runs, f317ab8 |
 | transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | bench workload runs, f317ab8 |
 | receive latency, `rx_latency_cycles` | at most 6 | 5 | bench workload runs, f317ab8 |
-| tile setup, slow corner, extracted | met in every mode | met: func +5.2 ps, capture +61.2 ps, shift +1,355.6 ps | tile_signoff_8, 6a6a1d8 |
-| tile hold, fast and slow corners | met in every mode | met, +3.9 ps worst, with inputs held for data 40 ps before the mean clock | tile_signoff_8, 6a6a1d8 |
-| tile slew | at most 320 ps | met (8 pins up to 373.5 ps in tile_signoff_7, before the swap stage's slew swaps) | tile_signoff_8, 6a6a1d8 |
-| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 310.3 ps, with the buffer on the `pclk` port | tile_signoff_8, 6a6a1d8 |
-| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 72.3 ps | tile_signoff_8, 6a6a1d8 |
-| tile utilization | 57% | 56.58% routed in the 144.18 x 72.09 um outline (57.02% in 143.64 x 71.82 um) | tile_signoff_8, 6a6a1d8 |
-| SLVT share | at most 32% | 4.66% routed | tile_signoff_8, 6a6a1d8 |
-| hold-buffer area | at most 8% | 5.27% routed | tile_signoff_8, 6a6a1d8 |
-| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass (DRC on 36 of 120 windows) | tile_signoff_8, 6a6a1d8 |
-| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_signoff_8, 6a6a1d8 |
+| tile setup, slow corner, extracted | met in every mode | met: func +9.5 ps, capture +79.2 ps, shift +1,360.2 ps | tile_signoff_9, 6a078ab |
+| tile hold, fast and slow corners | met in every mode | met, +2.8 ps worst, with inputs held for data 40 ps before the mean clock | tile_signoff_9, 6a078ab |
+| tile slew | at most 320 ps | met, worst 305.7 ps (8 pins up to 373.5 ps in tile_signoff_7, before the swap stage's slew swaps) | tile_signoff_9, 6a078ab |
+| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 309.9 ps, with the buffer on the `pclk` port | tile_signoff_9, 6a078ab |
+| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 56.8 ps after the flavour balance of the routed tree (72.3 ps before) | tile_signoff_9, 6a078ab |
+| tile utilization | 57% | 56.58% routed in the 144.18 x 72.09 um outline (57.02% in 143.64 x 71.82 um) | tile_signoff_9, 6a078ab |
+| SLVT share | at most 32% | 4.46% routed | tile_signoff_9, 6a078ab |
+| hold-buffer area | at most 8% | 5.27% routed | tile_signoff_9, 6a078ab |
+| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass (DRC on 36 of 120 windows) | tile_signoff_9, 6a078ab |
+| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_signoff_9, 6a078ab |
 | tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
 | static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
-| static IR drop of the tile, functional | 0.4% share | VSS 0.318%, VDD 0.311% | tile_signoff_8, 6a6a1d8 |
+| static IR drop of the tile, functional | 0.4% share | VSS 0.320%, VDD 0.311% | tile_signoff_9, 6a078ab |
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | cluster_mutants_4, 61b2b34 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
@@ -58,7 +58,7 @@ against 100 ps (147.5 ps before), as listed in `signoff/pending`.
 | cluster SLVT share and hold buffers | at most 32% and 8% | 4.79% and 4.99% for the whole cluster (top alone 6.46% and 1.82%) | cluster_route_5, 68a8594 |
 | cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 25,964 | cluster_route_5, 68a8594 |
 | static IR drop, functional, cluster | 2.0% share | VDD 1.20%, VSS 1.37% | cluster_signoff_6, 68a8594 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.052%, VSS 0.055% (tile_signoff_8, 6a6a1d8); cluster VDD 0.277%, VSS 0.320% (cluster_route_5, 68a8594) | tile_signoff_8, cluster_route_5 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.052%, VSS 0.055% (tile_signoff_9, 6a078ab); cluster VDD 0.277%, VSS 0.320% (cluster_route_5, 68a8594) | tile_signoff_9, cluster_route_5 |
 | cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_5, 68a8594 |
 
 ## Using it
