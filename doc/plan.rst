@@ -892,7 +892,10 @@ so mostly the early side moves. In run ``tile_signoff_9`` 209 cells changed
 flavour and the tile's skew fell from 72.3 ps to 56.8 ps. In the cluster the
 sinks are the top's registers, grouped by their clock mux, and each tile's
 ``pclk`` pin behind the middle of its own tree's delay. Pairs within one
-group are left out, since their common path is long.
+group are left out, since their common path is long. In run
+``cluster_route_6`` 83 cells changed flavour, and the skew across the
+cluster read 86.3 ps (114.8 ps in ``cluster_route_5``), between two tiles,
+with 51.3 ps of it inside each tile.
 
 The wire estimates of placement and global route do not see the trunks'
 double spacing. On the extracted route of run ``cluster_route_2`` the trunk

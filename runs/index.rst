@@ -488,3 +488,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 25,964 (cells of the top)
+   * - `cluster_route_6 <cluster_route_6.rst>`_
+     - cluster
+     - 6a078ab (tile of tile_signoff_9)
+     - make from the balance stage to GDS on the new tile, clock flavour balance, own checks, flat skew 86.3 ps
+     - +52.8 (flow, func)
+     - 0
+     - +6.3 (flow, FF); flat +2.9
+     - 0
+     - 0 (router)
+     - 26,036 (cells of the top)

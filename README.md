@@ -50,16 +50,16 @@ against 100 ps (147.5 ps before), as listed in `signoff/pending`.
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
 | cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_6, 68a8594 |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 556.6 ps at tile 2; tiles 276.0 to 276.2 ps each from their pin | cluster_route_5, 68a8594 |
-| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 114.8 ps, not met (tile 2 late against the top's group 0 registers early); tiles 66.8 ps each | cluster_route_5, 68a8594 |
-| flat timing, slow setup and fast hold | met in every mode | met: setup func +9.0 ps, shift +947.1 ps, capture +237.8 ps; hold +3.9 ps in every mode (-6.6 ps and -18.2 ps in cluster_route_4) | cluster_route_5, 68a8594 |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 569.8 ps; tiles 275.6 to 275.8 ps each from their pin | cluster_route_6, 6a078ab |
+| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 86.3 ps (tile 4 late against tile 1 early); tiles 51.3 ps each; 114.8 ps in cluster_route_5 | cluster_route_6, 6a078ab |
+| flat timing, slow setup and fast hold | met in every mode | met: setup func +9.5 ps, shift +962.5 ps, capture +263.9 ps; hold +2.9 ps in every mode (-6.6 ps and -18.2 ps in cluster_route_4) | cluster_route_6, 6a078ab |
 | cluster setup and hold (sign-off) | met in every mode | met in every mode: setup func +57.8 ps, capture +282.6 ps, shift +1,293.9 ps; hold +9.7 ps at FF | cluster_signoff_6, 68a8594 |
 | cluster slew (sign-off) | at most 320 ps | met, worst 282.5 ps (4 pins at 373.7 ps in cluster_signoff_4, before the 100 um wire cut) | cluster_signoff_6, 68a8594 |
-| cluster SLVT share and hold buffers | at most 32% and 8% | 4.79% and 4.99% for the whole cluster (top alone 6.46% and 1.82%) | cluster_route_5, 68a8594 |
-| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 25,964 | cluster_route_5, 68a8594 |
+| cluster SLVT share and hold buffers | at most 32% and 8% | 4.60% and 5.00% for the whole cluster (top alone 6.33% and 1.92%) | cluster_route_6, 6a078ab |
+| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,036 | cluster_route_6, 6a078ab |
 | static IR drop, functional, cluster | 2.0% share | VDD 1.20%, VSS 1.37% | cluster_signoff_6, 68a8594 |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.052%, VSS 0.055% (tile_signoff_9, 6a078ab); cluster VDD 0.277%, VSS 0.320% (cluster_route_5, 68a8594) | tile_signoff_9, cluster_route_5 |
-| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_5, 68a8594 |
+| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.052%, VSS 0.055% (tile_signoff_9, 6a078ab); cluster VDD 0.276%, VSS 0.319% (cluster_route_6, 6a078ab) | tile_signoff_9, cluster_route_6 |
+| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_6, 6a078ab |
 
 ## Using it
 
@@ -112,39 +112,35 @@ the plan's tile outline section).
   55.0 ps in `cluster_route_3`, more than they need on the central tiles.
   The estimate itself is not corrected, and the clock balance of the top's
   registers against the tiles still rests on it.
-- Skew across the cluster, with common path pessimism removed, reads
-  114.8 ps against 100 ps in `cluster_route_5`, between tile 2 (late) and
-  the top's group 0 registers (early); it was 147.5 ps in `cluster_route_4`
-  before the top's registers were centred and the trunk kept off M4. Each
-  tile's own tree takes 66.8 ps with derates, and the 5% derates on the
-  200 ps of trunk that two tiles do not share add about 20 ps, which leaves
-  about 13 ps for the trunk's balance and the top's registers. The routed
-  trunk reaches tiles 2 and 3 up to 15 ps after the others, for a reason not
-  yet traced, so tile 2 against tile 7 alone reads 110.9 ps, and the top's
-  registers, balanced on placement estimates in
-  20 ps steps, spread over 43 ps and sit 9 ps before the tiles' mean. A
-  closer match needs the trunk and the top's chains balanced on routed
-  delays, which the flow does not do.
+- Skew across the cluster, with common path pessimism removed, meets its
+  limit with 13.7 ps to spare (86.3 ps in `cluster_route_6`), only after
+  the flavour balance of both routed trees; it was 114.8 ps in
+  `cluster_route_5`. Each tile keeps 51.3 ps of its own, and the derates on
+  the trunk that two tiles do not share add about 20 ps, so a tile whose
+  tree comes out a few picoseconds wider, or a trunk routed less evenly,
+  eats most of that margin. The flavour balance can only slow the early
+  side of a tree whose late side is already SLVT, and it raised the flat
+  insertion by 13 ps to 569.8 ps (limit 595 ps).
 - The tiles' timing views give their input pins no transition limit, so
   the cluster's constraints set the kit's 320 ps on the design; before that,
   long top wires into the tiles went unrepaired and unchecked by sign-off
   (up to 3.5 ns at tile 0's scan inputs). With the limit, a fanout cap of
   32 and wires cut at 100 um, the routed cluster has no pin over
-  (`cluster_route_5`).
-- The cluster's top has 25,964 cells of its own against the requirements'
-  estimate of 14,000 (locked limit 28,000), 1,646 fewer than in
+  (`cluster_route_5`, `cluster_route_6`).
+- The cluster's top has 26,036 cells of its own against the requirements'
+  estimate of 14,000 (locked limit 28,000), about 1,600 fewer than in
   `cluster_route_4`, since the tiles now take the hold at their inputs.
 - The tiles hold their inputs for data 40 ps before their mean clock, so
   that flat timing across the hierarchy meets hold where the views, which
   carry no derates, and the trunk's branches differ from the tile alone.
   This costs the tile about 2,200 cells, 1.3 points of utilization (56.58%)
   and 2.2 points of hold-buffer area (5.27%).
-- The cluster of `cluster_route_5` was placed and globally routed on the
-  tile views of `tile_signoff_7`, and swapped, finished and signed off on
-  those of `tile_signoff_8`, whose arcs differ by up to 2 ps. Its last
-  stages were run with make's commands outside make, which would have placed
-  the cluster again. A clean `make` places it on the final views; that build
-  has not been run.
+- The cluster of `cluster_route_6` was rebuilt by make from placement on
+  the final tile views, but its floorplan and power grid come from an
+  earlier build whose inputs had not changed, and the tile was swapped,
+  finished and viewed in place from the routed tile of `tile_signoff_8`.
+  A `make signoff` from an empty build folder has not been run on this
+  commit.
 - The tile's swap stage for sign-off's margins reads its paths from the
   timing report, because the resizer's own swap and the path objects of
   setup paths crashed (signal 11) on the tile's routed database.
