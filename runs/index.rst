@@ -498,3 +498,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (router)
      - 26,036 (cells of the top)
+   * - `cluster_signoff_7 <cluster_signoff_7.rst>`_
+     - cluster
+     - 6a078ab (files of cluster_route_6)
+     - whole sign-off run, SIGNOFF PASS
+     - +54.4 (func), +296.2 (capture)
+     - 0
+     - +6.6 (every mode)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 26,036 (cells of the top)

@@ -4,20 +4,20 @@ brezice_cluster,bench_ll_tx_words_per_kcycle,982
 brezice_cluster,bench_rx_latency_cycles,5
 brezice_cluster,bench_window_end_ns,11079
 brezice_cluster,bench_window_start_ns,7959
-brezice_cluster,cell_area_um2,3912.18
+brezice_cluster,cell_area_um2,3916.29
 brezice_cluster,core_area_um2,109267
 brezice_cluster,die_area_um2,112123
 brezice_cluster,excepted_endpoints,5986
 brezice_cluster,exceptions,25
-brezice_cluster,hold_slack_ns,0.009653
+brezice_cluster,hold_slack_ns,0.006581
 brezice_cluster,max_delays_ns,6.1
 brezice_cluster,multicycles,7
 brezice_cluster,period_ns,1
-brezice_cluster,power_mw,164.226
-brezice_cluster,setup_slack_ns,0.057815
+brezice_cluster,power_mw,162.721
+brezice_cluster,setup_slack_ns,0.054353
 brezice_cluster,synth_cells,11338
 brezice_cluster,timed_endpoints,58065
-brezice_cluster,wire_length_um,370578
+brezice_cluster,wire_length_um,370880
 brezice_tile,bench_cycles,26840
 brezice_tile,bench_lane_words_per_kcycle,984
 brezice_tile,bench_ll_tx_words_per_kcycle,981

@@ -16,14 +16,14 @@ The routed tile (build of run `tile_signoff_9`): lane columns in the south, the 
 (orange) at both ends of the band above them, the LTSSM bank and consensus
 arbiter (purple) at its centre, the tile's own registers along the north edge.
 
-The design is not signed off as a whole. Both levels pass the `signoff`
-command: the tile's whole run (`tile_signoff_9`, its tree now balanced on
-the route) and the cluster's (`cluster_signoff_6`, on the files of
-`cluster_route_5`, built on the tile of `tile_signoff_8`) end SIGNOFF PASS, and the own checks
-of measurement, scan shift and static drop in shift pass at both levels.
-The project's flat timing across the hierarchy now meets setup and hold in
-every mode on the same files, and fails only on `pclk` skew, 114.8 ps
-against 100 ps (147.5 ps before), as listed in `signoff/pending`.
+Both levels pass the `signoff` command on the present build: the tile's
+whole run (`tile_signoff_9`, its tree balanced by flavour on the route) and
+the cluster's (`cluster_signoff_7`, on the files of `cluster_route_6`, built
+by make on that tile) end SIGNOFF PASS. The own checks of measurement, scan
+shift and static drop in shift pass at both levels, and the project's flat
+timing across the hierarchy meets setup, hold and `pclk` skew (86.3 ps
+against 100 ps) in every mode. `signoff/pending` is empty. A `make signoff`
+from an empty build folder has not been run at this commit.
 `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
@@ -49,15 +49,15 @@ against 100 ps (147.5 ps before), as listed in `signoff/pending`.
 | mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | cluster_mutants_4, 61b2b34 |
 | mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
 | coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
-| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_6, 68a8594 |
+| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_7, 6a078ab |
 | PCLK insertion from the cluster root, flat | at most 595 ps | 569.8 ps; tiles 275.6 to 275.8 ps each from their pin | cluster_route_6, 6a078ab |
 | PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 86.3 ps (tile 4 late against tile 1 early); tiles 51.3 ps each; 114.8 ps in cluster_route_5 | cluster_route_6, 6a078ab |
 | flat timing, slow setup and fast hold | met in every mode | met: setup func +9.5 ps, shift +962.5 ps, capture +263.9 ps; hold +2.9 ps in every mode (-6.6 ps and -18.2 ps in cluster_route_4) | cluster_route_6, 6a078ab |
-| cluster setup and hold (sign-off) | met in every mode | met in every mode: setup func +57.8 ps, capture +282.6 ps, shift +1,293.9 ps; hold +9.7 ps at FF | cluster_signoff_6, 68a8594 |
-| cluster slew (sign-off) | at most 320 ps | met, worst 282.5 ps (4 pins at 373.7 ps in cluster_signoff_4, before the 100 um wire cut) | cluster_signoff_6, 68a8594 |
+| cluster setup and hold (sign-off) | met in every mode | met in every mode: setup func +54.4 ps, capture +296.2 ps, shift +1,330.5 ps; hold +6.6 ps at FF | cluster_signoff_7, 6a078ab |
+| cluster slew (sign-off) | at most 320 ps | met, worst 283.0 ps (4 pins at 373.7 ps in cluster_signoff_4, before the 100 um wire cut) | cluster_signoff_7, 6a078ab |
 | cluster SLVT share and hold buffers | at most 32% and 8% | 4.60% and 5.00% for the whole cluster (top alone 6.33% and 1.92%) | cluster_route_6, 6a078ab |
 | cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,036 | cluster_route_6, 6a078ab |
-| static IR drop, functional, cluster | 2.0% share | VDD 1.20%, VSS 1.37% | cluster_signoff_6, 68a8594 |
+| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_7, 6a078ab |
 | static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.052%, VSS 0.055% (tile_signoff_9, 6a078ab); cluster VDD 0.276%, VSS 0.319% (cluster_route_6, 6a078ab) | tile_signoff_9, cluster_route_6 |
 | cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_6, 6a078ab |
 
@@ -79,8 +79,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
 
 Open items stand in `signoff/pending`, each with its figure and run. Since
-`tile_signoff_8` and `cluster_signoff_6` only the row of the project's flat
-timing (`cluster_route_5`) is left, for `pclk` skew alone.
+`tile_signoff_9`, `cluster_signoff_7` and the flat timing of
+`cluster_route_6` none is left.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
