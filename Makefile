@@ -62,10 +62,11 @@ define openroad
 endef
 
 # $(call signoff,configuration,output folder,arguments)
+SIGNOFF_JOBS ?= 4
 define signoff
 	@mkdir -p $(dir $(2))
 	@echo "signoff run $(1) $(3)"
-	@signoff run $(1) -j 4 $(3) --out $(2) > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+	@signoff run $(1) -j $(SIGNOFF_JOBS) $(3) --out $(2) > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 	@grep -E '^(FAIL|ERROR) |^SIGNOFF ' $(2).log
 endef
 
@@ -97,7 +98,7 @@ $(TILE)/1_synth.v: $(STAMPS)/tile_synth
 tile-floorplan: $(TILE)/2_3_pdn.odb
 
 $(STAMPS)/tile_floorplan: FORCE $(TILE)/1_synth.v flow/tile/2_floorplan.tcl $(common) \
-    $(TILE_SDC) $(constraints) $(wildcard flow/scan_swap.tcl) $(STAMPS)/kit
+    $(TILE_SDC) $(constraints) flow/scan_swap.tcl $(STAMPS)/kit
 	$(call stamp,$^ $(TILE)/1_synth.kit_cells,TILE_SDC)
 
 $(TILE)/2_1_floorplan.odb: $(STAMPS)/tile_floorplan
@@ -309,21 +310,40 @@ ci:
 	@$(MAKE) --no-print-directory -j 2 $(ci_placed)
 
 # full sign-off
-# Both levels are rebuilt to GDS, then sign-off runs on each, the tile first
-# because the cluster's levels check reads the tile's run. The own checks
-# follow. Every step runs even after a failure, and the target fails at the
-# end if any step failed. It takes hours and runs outside CI.
-signoff_steps := tile-signoff cluster-signoff tile-measure tile-scan-shift cluster-scan-shift case-scan-shift \
-  flat-timing cluster-measure tile-ir-shift cluster-ir-shift xcheck-tile xcheck-cluster
+# Both levels are rebuilt to GDS. The tile's sign-off and own checks run
+# beside the cluster's build, and the cluster's sign-off, which reads the
+# tile's run in its levels check, beside the cluster's own checks. Every step
+# runs even after a failure, each prints the time it ended, and the target
+# fails at the end if any step failed. It takes hours and runs outside CI.
+tile_steps := tile-signoff tile-measure tile-scan-shift tile-ir-shift xcheck-tile
+cluster_steps := cluster-scan-shift case-scan-shift flat-timing cluster-measure cluster-ir-shift xcheck-cluster
+
+define run_steps
+	{ failed=; for step in $(1); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "make signoff: $$step ended $$(date -u +%T)"; \
+	done; echo "$$failed"; }
+endef
 
 signoff:
+	@echo "make signoff: started $$(date -u +%T)"
 	@$(MAKE) --no-print-directory tile-gds tile-views
-	@$(MAKE) --no-print-directory cluster-gds
-	@failed=; for step in $(signoff_steps); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	@echo "make signoff: tile built $$(date -u +%T)"
+	@mkdir -p $(BUILD)/signoff
+	@$(call run_steps,$(tile_steps)) > $(BUILD)/signoff/tile_steps.out 2>&1 & tile=$$!; \
+	  $(MAKE) --no-print-directory cluster-gds; built=$$?; \
+	  echo "make signoff: cluster built $$(date -u +%T)"; \
+	  wait $$tile; cat $(BUILD)/signoff/tile_steps.out; \
+	  failed="$$(tail -1 $(BUILD)/signoff/tile_steps.out)"; \
+	  test $$built -eq 0 || { echo "make signoff: failed:$$failed cluster-gds"; exit 1; }; \
+	  { $(MAKE) --no-print-directory cluster-signoff SIGNOFF_JOBS=8 || echo " cluster-signoff"; } \
+	    > $(BUILD)/signoff/cluster_signoff.out 2>&1 & cluster=$$!; \
+	  own="$$($(call run_steps,$(cluster_steps)) | tee /dev/stderr | tail -1)"; \
+	  wait $$cluster; cat $(BUILD)/signoff/cluster_signoff.out; \
+	  echo "make signoff: cluster-signoff ended $$(date -u +%T)"; \
+	  failed="$$failed$$own$$(grep '^ cluster-signoff$$' $(BUILD)/signoff/cluster_signoff.out)"; \
+	  if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	  echo "make signoff: every step passed"
 
 # Only SIGNOFF PASS passes here. OPEN, with the misses in signoff/pending,
 # fails the step.

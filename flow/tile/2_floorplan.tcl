@@ -40,9 +40,9 @@ foreach tie [list $tie_low $tie_high] {
 }
 
 # outline
-# Every flop is counted as SDFHx1, since all of them are swapped to scan flops
-# below, and 15% is added for the clock tree and repair. The core is then sized
-# for 57% utilization with the die at 2:1.
+# The die and core are fixed at the outline of the limits (plan, Tile
+# outline), so a new synthesis cannot move them. The trial estimate, with
+# every flop counted as SDFHx1, is still printed beside them.
 proc master_area {master} {
   global dbu
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -64,17 +64,16 @@ proc estimated_area {insts} {
 
 set scan_flop_area [master_area [[ord::get_db] findMaster $scan_flop_cell]]
 set cell_area [estimated_area [$block getInsts]]
-set core_area [expr {$cell_area * 1.15 / 0.57}]
 
 set site_object [[lindex [[ord::get_db] getLibs] 0] findSite $site]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
-set margin [expr {4 * $row_height}]
 
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set die_width 144.18
+set die_height 72.09
+set core_width 142.02
+set core_height 69.93
+set margin [expr {4 * $row_height}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -83,11 +82,7 @@ initialize_floorplan \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # scan flops
-if {[file exists flow/scan_swap.tcl]} {
-  source flow/scan_swap.tcl
-} else {
-  puts "scan swap: flow/scan_swap.tcl is not there yet, flops stay unscanned"
-}
+source flow/scan_swap.tcl
 
 # placement regions
 # Units are found by instance path. A lane's receive and transmit units, with
