@@ -293,21 +293,20 @@ cluster-mutants:
 	$(call signoff,signoff/brezice_cluster.toml,$(CI)/cluster_mutants,--only mutants)
 
 # continuous integration
-# Three jobs run at a time, of at most four threads each. Placement and the
-# mutant draws set the time, so each runs in a make of its own beside the
-# function checks, and the checks on the placed tile follow.
+# After synthesis four jobs run side by side, each of at most four threads:
+# the two mutant draws, placement followed by the checks on the placed tile,
+# and the function checks. The cluster's draw sets the time.
 ci_side := tile-function cluster-function cluster-early xcheck-tile xcheck-cluster
-ci_mutants := tile-mutants cluster-mutants
 ci_placed := flow-check tile-report tile-place-figures tile-ir tile-early
 
 ci:
 	@$(MAKE) --no-print-directory -j 2 $(TILE)/1_synth.v $(CLUSTER)/1_synth.v
-	@$(MAKE) --no-print-directory $(TILE)/3_place.odb & placement=$$!; \
-	  $(MAKE) --no-print-directory $(ci_mutants) & mutants=$$!; \
+	@$(MAKE) --no-print-directory cluster-mutants & cluster=$$!; \
+	  $(MAKE) --no-print-directory tile-mutants & tile=$$!; \
+	  { $(MAKE) --no-print-directory $(TILE)/3_place.odb && $(MAKE) --no-print-directory -j 2 $(ci_placed); } & placed=$$!; \
 	  $(MAKE) --no-print-directory $(ci_side); side=$$?; \
-	  wait $$placement; placed=$$?; wait $$mutants; caught=$$?; \
-	  test $$side -eq 0 && test $$placed -eq 0 && test $$caught -eq 0
-	@$(MAKE) --no-print-directory -j 2 $(ci_placed)
+	  wait $$cluster; caught=$$?; wait $$tile; tile_caught=$$?; wait $$placed; checked=$$?; \
+	  test $$side -eq 0 && test $$caught -eq 0 && test $$tile_caught -eq 0 && test $$checked -eq 0
 
 # full sign-off
 # Both levels are rebuilt to GDS. The tile's sign-off and own checks run

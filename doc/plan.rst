@@ -746,6 +746,18 @@ at or below 57%: the next one down, 143.64 x 71.82 um with a 141.48 x 69.66
 um core, gives 57.02%. The 144.18 x 72.09 um die of the layouts is therefore
 the outline for the limits.
 
+The floorplan script sets this outline as fixed figures, a 144.18 x 72.09 um
+die (10,393.9 um\ :sup:`2`, the limits' ``die_area_um2`` goal of at most
+10,394) around a 142.02 x 69.93 um core with a margin of four rows, so a new
+synthesis cannot move it. The figures come from the trial rule applied to the
+synthesized netlist of the build of ``tile_signoff_9``:
+
+#. cells with every flop counted as ``SDFHx1``: 4,832.8 um\ :sup:`2`
+#. with 15% for tree and repair, at 57%: a core of 9,750 um\ :sup:`2`
+#. core height rounded up to whole rows of 0.27 um: 69.93 um (259 rows)
+#. die height with the margins: 72.09 um, die width twice that, 144.18 um
+#. core width rounded down to whole sites of 0.054 um: 142.02 um
+
 Size parameter
 ~~~~~~~~~~~~~~
 
