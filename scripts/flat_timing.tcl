@@ -182,6 +182,34 @@ foreach mode $modes {
     fail "$check slack in $mode at the $corner corner is $wns_ps ps, TNS $tns_ps ps"
   }
 
+  # hops between phase groups
+  # The worst path from one test clock to another is given apart, because the
+  # stagger of the four phases puts these paths closest to a hold miss.
+  if {$mode ne "func"} {
+    set hop_slack ""
+    foreach launch {tclk0 tclk1 tclk2 tclk3} {
+      foreach capture {tclk0 tclk1 tclk2 tclk3} {
+        if {$launch eq $capture} {
+          continue
+        }
+        foreach path [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+            -path_delay $side -group_path_count 1] {
+          set slack [get_property $path slack]
+          if {$hop_slack eq "" || $slack < $hop_slack} {
+            set hop_slack $slack
+            set hop_clocks "$launch to $capture"
+          }
+        }
+      }
+    }
+    if {$hop_slack eq ""} {
+      puts "flat_timing: no path between phase groups in $mode at the $corner corner"
+    } else {
+      puts "FIGURE flat_${check}_hop_wns_${mode}_ps [format %.1f $hop_slack]"
+      puts "flat_timing: worst hop in $mode at the $corner corner from $hop_clocks"
+    }
+  }
+
   # pclk insertion and skew
   # Arrivals at the register clock pins carry the mode's derates, late for the
   # latest and early for the earliest. Skew between two registers leaves out
