@@ -293,10 +293,10 @@ cluster-mutants:
 	$(call signoff,signoff/brezice_cluster.toml,$(CI)/cluster_mutants,--only mutants)
 
 # continuous integration
-# After synthesis four jobs run side by side, each of at most four threads:
-# the two mutant draws, placement followed by the checks on the placed tile,
-# and the function checks. The cluster's draw sets the time.
-ci_side := tile-function cluster-function cluster-early xcheck-tile xcheck-cluster
+# After synthesis four jobs run side by side: the two mutant draws,
+# placement followed by the checks on the placed tile, and the function
+# checks, two at a time. The cluster's draw sets the time.
+ci_side := tile-function cluster-function cluster-early xcheck-tile xcheck-cluster crossing-check crossing-cases
 ci_placed := flow-check tile-report tile-place-figures tile-ir tile-early
 
 ci:
@@ -304,7 +304,7 @@ ci:
 	@$(MAKE) --no-print-directory cluster-mutants & cluster=$$!; \
 	  $(MAKE) --no-print-directory tile-mutants & tile=$$!; \
 	  { $(MAKE) --no-print-directory $(TILE)/3_place.odb && $(MAKE) --no-print-directory -j 2 $(ci_placed); } & placed=$$!; \
-	  $(MAKE) --no-print-directory $(ci_side); side=$$?; \
+	  $(MAKE) --no-print-directory -j 2 $(ci_side); side=$$?; \
 	  wait $$cluster; caught=$$?; wait $$tile; tile_caught=$$?; wait $$placed; checked=$$?; \
 	  test $$side -eq 0 && test $$caught -eq 0 && test $$tile_caught -eq 0 && test $$checked -eq 0
 
@@ -389,3 +389,5 @@ clean:
 # own checks
 -include flow/checks.mk
 -include flow/measure.mk
+-include flow/handoff.mk
+-include flow/crossing.mk

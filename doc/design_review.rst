@@ -223,10 +223,12 @@ benches' plusargs (``+test=NAME``).
      - Each crossing source holds until the echoed reset shows that its
        receiver is stopped. Minimum reset lengths are stated in the plan.
      - cluster testbench, ``reset_pclk`` and ``reset_hclk`` runs at the
-       minimum reset lengths with transfers in flight; sign-off crossing
-       check
-     - the runs pass, but a zero-delay simulation cannot show the mixed load
-       itself; the crossing check after layout is open
+       minimum reset lengths with transfers in flight; own crossing check
+       (``make crossing-check``) on every run of that bench, which fails
+       when a source changes in reset before the echo or a held word
+       changes before its acknowledge; sign-off crossings check, on
+       structure only, which leaves the data's stability to the bench
+     - closed, ``cluster_mutants_5``
    * - R22
      - A pending bifurcation was applied on entry to Disabled and cut off
        the disable sequence, the TS1 with Disable Link and the EIOS.

@@ -577,6 +577,48 @@ raise it again before the next ``pipe_eq_req``. A link must finish within 24
 timeout ticks, at least 23 ms at the reset value of PRESCALE, or it returns
 to Detect.Quiet (interface specification, section PIPE, south edge).
 
+Hand-off views
+--------------
+
+``make handoff`` writes one folder a level, ``build/handoff/brezice_cluster``
+and ``build/handoff/brezice_tile``, from the level's final database.
+``make handoff-check`` reads them back. Each folder holds the files below and
+``files.txt``, which lists their sizes and sha256 sums and the commit that
+made them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.gds``
+     - the layout, with the kit cells and, for the cluster, the tiles merged
+   * - ``NAME.lef``
+     - abstract with signal pins, obstructions and supply pins (tile on M6,
+       cluster on every M9 strap)
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing views at SS, TT and FF, one tool session a corner
+   * - ``NAME.v``
+     - the final netlist, without fillers
+   * - ``NAME.spef``
+     - parasitics extracted from the routed database
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+     - the level's constraints of each mode, self-contained
+
+The mode SDCs are written by the timer from the level's own constraints.
+Port delays that the constraints give against a register's clock pin are
+turned into plain numbers: the register's late arrival at the slow corner is
+added to an input's maximum delay and its early arrival at the fast corner to
+its minimum, and subtracted for outputs. The figures are therefore exact for
+setup at SS and hold at FF only. Constraints on pins inside the block (case
+values on the tiles' clock pins and the exceptions on the scan hops) are left
+out, because the chip sees only the ports.
+
+The cluster's timing views assume a clock edge of at most 12 ps at SS, 9 ps
+at TT and 8 ps at FF at its clock ports, as the tile's views do at the tile's
+pins. Its Liberty carries no supply pins, and the tile's carries VDD and VSS
+as plain input pins.
+
 Known weaknesses
 ----------------
 

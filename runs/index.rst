@@ -508,3 +508,13 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 26,036 (cells of the top)
+   * - `cluster_mutants_5 <cluster_mutants_5.rst>`_
+     - cluster
+     - 8389a37
+     - own crossing check, 7 runs pass, survivors 108 and 8 caught
+     -
+     -
+     -
+     -
+     -
+     -
