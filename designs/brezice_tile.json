@@ -25,7 +25,7 @@
     "files": ["model/brezice_model_pkg.sv", "model/pipe_phy.sv", "model/link_partner.sv", "tb/brezice_tile_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=x4", "+test=x2", "+test=reversed", "+test=width", "+test=speed", "+test=gen12", "+test=disabled", "+test=reset", "+test=clocks"]
+    "plusargs": ["+test=workload", "+test=x4", "+test=x2", "+test=reversed", "+test=width", "+test=speed", "+test=gen12", "+test=disabled", "+test=reset", "+test=steering", "+test=upconfigure", "+test=clocks"]
   },
   "spec": "doc/plan.rst",
   "model": ["model/*.sv"],

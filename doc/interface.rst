@@ -45,8 +45,9 @@ output except the data and sync words holds its reset value.
 ``ll_tx_ready``, ``ll_tx_os_req``, ``ll_rx_valid``, ``ll_link_up``,
 ``pipe_tx_valid``, ``pipe_eq_req`` and the events are then low, and every lane
 is in electrical idle at Gen1. The status reads Detect.Quiet, Gen1, width 0
-and bifurcation x8, with nothing pending. ``ll_tx_ready`` is low from cycle
-*t* + 2, so no word is accepted while the LTSSM behind the port is in reset.
+and bifurcation x8, with nothing pending, and x8 with the identity steering
+is in force. ``ll_tx_ready`` is low from cycle *t* + 2, so no word is
+accepted while the LTSSM behind the port is in reset.
 Words accepted in cycle *t* - 1 or later are not sent. If *u* is the first
 cycle at whose end ``prst_n`` is sampled high again, the units leave reset and
 run from cycle *u* + 2. Every LTSSM starts in Detect.Quiet, and a link accepts
@@ -293,7 +294,10 @@ are ignored. Every other address below 1000h gives ERROR.
 Status. TILE_STS and LINK_STS read copies of the tile's status outputs. Each
 slice takes snapshots of them on ``pclk`` and moves them to ``hclk`` in a
 continuous loop. A read returns a snapshot taken at most 25 ns before the read
-ends.
+ends. The exception is the time just after a reset of either domain: until
+the first snapshot arrives, about eight ``hclk`` cycles after the release, a
+read returns the tile's reset state (Detect.Quiet, width 0, Gen1, nothing
+pending, ``cfg_valid`` 0).
 
 Configuration path. A write to PRESCALE, TRAIN_CTRL, TILE_CFG, TILE_STEER or
 LINK_CTRL updates the register and is carried to ``pclk`` as held data loaded
@@ -328,6 +332,40 @@ leaving. A link that the bifurcation in force does not use stays in
 Detect.Quiet. While a value is pending, the old one stays in force,
 ``sts_cfg_pending`` is high, and links in Detect.Quiet stay there. A value
 written back to the one in force clears the pending state.
+
+The tile compares its registered inputs with the value in force in every
+cycle. ``sts_cfg_pending`` is high in cycle *n* + 2 when ``cfg_bifurcation``
+and ``cfg_steer`` in cycle *n* differ from the value in force, unless a value
+is applied at the end of cycle *n* + 1. A value is applied at the end of a
+cycle in which ``sts_cfg_pending`` is high and every LTSSM is quiescent,
+provided that ``cfg_valid`` was high in the cycle before and the inputs still
+differed from the value in force. From the next cycle ``sts_bifurcation``
+shows the new bifurcation and ``sts_cfg_pending`` is low. Nothing is applied
+while ``cfg_valid`` is low, so ``sts_cfg_pending`` then only shows whether the
+inputs differ from the value in force. The comparison is with the value as it
+was written, so a map that was replaced by the identity when it was applied is
+not pending when it is written again, and the identity written after it is.
+
+A reset of the ``pclk`` domain puts bifurcation x8 and the identity steering
+(position ``i`` on lane ``i``, FAC688h) in force from cycle *t* + 3, whatever
+was in force before. Every LTSSM is then quiescent, so a value loaded after
+the reset is applied as soon as ``cfg_valid`` allows. For a value that
+differs from x8 and the identity, stands at the inputs from cycle *c* - 2 on
+and is followed by ``cfg_valid`` rising in cycle *c*:
+
+=================== ============================================ ===============
+cycles              ``sts_cfg_pending``                          in force
+=================== ============================================ ===============
+*u* + 3 to *c* + 1  high in cycle *n* when the inputs in cycle   x8, identity
+                    *n* - 2 differ from x8 and the identity
+*c* + 2 on          low                                          the new value
+=================== ============================================ ===============
+
+After a reset a value equal to x8 and the identity is not pending, even if
+another value was in force before the reset. At the cluster the register
+slice holds the tile's configuration inputs at their reset values while the
+``pclk`` domain is in reset and until the configuration is loaded again, so
+the tile's ``sts_cfg_pending`` rises only after that load.
 
 Steering maps logical position ``i`` to physical lane ``cfg_steer[3i+2:3i]``.
 Reversal of link ``k`` then maps its logical lane ``j`` to position
@@ -412,6 +450,17 @@ began in the state. Lane results reach the LTSSM through registers, so every
 state except the one-cycle states Detect.Active and Config.Linkwidth.Accept
 acts on them from its eighth cycle on, and again from the eighth cycle after
 a reversal of the numbering.
+
+A set begins in the state from which its first word was chosen. The tile
+chooses each word one cycle before the command that carries it, and the
+command reaches ``pipe_tx`` four cycles later, so a set whose first word is on
+``pipe_tx`` in cycle *t* began in the state that ``sts_ltssm_state`` shows in
+cycle *t* - 5. A set whose first word is chosen as the state changes belongs
+to the state left. After Recovery.Equalization at Gen3+, for example, the tile
+chooses a TS1 in the last cycle of Recovery.Equalization, and its first word
+is on ``pipe_tx`` four cycles after ``sts_ltssm_state`` first shows
+Recovery.RcvrLock. That TS1 belongs to Recovery.Equalization, and the EIEOS
+after it is the first set of Recovery.RcvrLock.
 
 ==== ======================= ============================================================
 code state                   behaviour

@@ -594,7 +594,7 @@ way, and its segments also end in a lockup latch. Tile scan inputs are at the
 west end of the north edge and scan outputs at the east end, and each hop from
 tile to tile crosses one channel.
 
-A tile chain holds 371 to 374 of its 5,959 flops, and the
+A tile chain holds 370 to 373 of its 5,943 flops, and the
 top's segments 228 to 247. A cluster chain is then about 3,220 flops, and a
 load at 100 MHz takes about 32 us.
 

@@ -18,6 +18,8 @@ module link_partner
   input  logic [7:0]   mute,
   input  logic         framing,
   input  logic [7:0]   skew,
+  // TS1 on the lanes outside the link while it retrains, as some far ends do
+  input  logic         outside_ts1 = 1'b0,
 
   output logic [255:0] tx_data,
   output logic [15:0]  tx_sync,
@@ -64,6 +66,7 @@ module link_partner
     logic [7:0]   mute;
     logic         framing;
     logic [7:0]   skew;
+    logic         outside_ts1;
     logic [255:0] rx_data;
     logic [15:0]  rx_sync;
     logic [7:0]   rx_valid;
@@ -186,6 +189,16 @@ module link_partner
 
     function automatic logic lane_on(input int q);
       return q < int'(lane_count) && active_q[q] && !mute[q];
+    endfunction
+
+    // a lane that the link dropped at its last Configuration, sending TS1 through Recovery
+    function automatic logic outside_lane(input int q);
+      return outside_ts1 && q < int'(lane_count) && !active_q[q] && !mute[q]
+             && state_q inside {P_RCVRLOCK, P_RCVRCFG};
+    endfunction
+
+    function automatic logic lane_sends(input int q);
+      return lane_on(q) || outside_lane(q);
     endfunction
 
     function automatic logic listening(input int q);
@@ -467,7 +480,7 @@ module link_partner
         item.data = block[32*i +: 32];
         item.plain = block[32*i +: 32];
         item.sync = i == 0 ? (os ? SYNC_OS : SYNC_DATA) : 2'b00;
-        item.idle = !lane_on(q);
+        item.idle = !lane_sends(q);
         item.pattern = 1'b0;
         words[q].push_back(item);
       end
@@ -479,7 +492,7 @@ module link_partner
       item.plain = plain;
       item.k = k;
       item.symbol = g12_symbol(plain, k, in_ts, tx_lfsr12[q]);
-      item.idle = !lane_on(q);
+      item.idle = !lane_sends(q);
       item.pattern = pattern;
       symbols[q].push_back(item);
     endtask
@@ -492,12 +505,14 @@ module link_partner
       logic [127:0] set;
       logic [15:0] k;
       logic [7:0] rate_field;
+      logic lane_ts2;
       rate_field = rate_symbol(max_rate, want_speed);
       for (int q = 0; q < 8; q++) begin
+        lane_ts2 = ts2 && !outside_lane(q);
         if (rate_q >= GEN3) begin
-          push_block(q, g3_ts(ts2, link_tx, lane_field(q, lane_pad), rate_field, ctrl), 1'b1);
+          push_block(q, g3_ts(lane_ts2, link_tx, lane_field(q, lane_pad), rate_field, ctrl), 1'b1);
         end else begin
-          set = g12_ts(ts2, link_tx, lane_field(q, lane_pad), rate_field, ctrl, k);
+          set = g12_ts(lane_ts2, link_tx, lane_field(q, lane_pad), rate_field, ctrl, k);
           for (int n = 0; n < 16; n++)
             push_symbol(q, set[8*n +: 8], k[n], 1'b1, 1'b0);
         end
@@ -1028,6 +1043,7 @@ module link_partner
       model.mute = mute;
       model.framing = framing;
       model.skew = skew;
+      model.outside_ts1 = outside_ts1;
       model.rx_data = rx_data;
       model.rx_sync = rx_sync;
       model.rx_valid = rx_valid;

@@ -178,6 +178,16 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `tile_mutants_4 <tile_mutants_4.rst>`_
+     - tile
+     - this commit
+     - bench and mutants, 30 of 30 and 20 of 20 caught (mutants 90, 97 and 107 caught)
+     -
+     -
+     -
+     -
+     -
+     -
    * - `tile_eco_1 <tile_eco_1.rst>`_
      - tile
      - 31ba1cb

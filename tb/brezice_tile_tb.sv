@@ -140,6 +140,7 @@ module brezice_tile_tb;
   logic [7:0]    partner_mute [4];
   logic [3:0]    partner_framing = '0;
   logic [7:0]    partner_skew [4];
+  logic [3:0]    partner_outside = '0;
   int            partner_wire [4][8];
 
   logic [7:0]    lane_present = '0;
@@ -190,6 +191,7 @@ module brezice_tile_tb;
       .mute         (partner_mute[j]),
       .framing      (partner_framing[j]),
       .skew         (partner_skew[j]),
+      .outside_ts1  (partner_outside[j]),
       .tx_data      (partner_tx_data[256*j +: 256]),
       .tx_sync      (partner_tx_sync[16*j +: 16]),
       .tx_valid     (partner_tx_valid[8*j +: 8]),
@@ -488,6 +490,9 @@ module brezice_tile_tb;
   int        os_req_age [4];
   logic      os_req_due [4];
   int        pending_mismatch_age = 0;
+  logic [25:0] cfg_inputs_seen [3];
+  logic [2:0] loaded_seen = '0;
+  int        run_age = 0;
   int        bif_mismatch_age = 0;
   longint    target_rate_changed = 0;
   int        polling_ts1 [4];
@@ -1084,6 +1089,23 @@ module brezice_tile_tb;
     end
   endtask
 
+  // pending state before the first load after reset
+  // Until cfg_valid has been high, x8 and the identity map stay in force and sts_cfg_pending follows the
+  // inputs of two cycles earlier. Every link is then quiescent, so a value still pending is applied at once.
+  task automatic check_unloaded_pending();
+    logic expected;
+    if (run_age < 3)
+      return;
+    if (!loaded_seen[1]) begin
+      expected = cfg_inputs_seen[1] != {2'd0, STEER_IDENTITY};
+      if (sts_cfg_pending != expected)
+        fail($sformatf("sts_cfg_pending %0b with nothing loaded since reset, expected %0b for inputs %0d/%06h",
+                       sts_cfg_pending, expected, cfg_inputs_seen[1][25:24], cfg_inputs_seen[1][23:0]));
+    end else if (!loaded_seen[2] && run_age >= 5 && cfg_inputs_seen[1] == cfg_inputs_seen[2] && sts_cfg_pending) begin
+      fail("sts_cfg_pending still high two cycles after cfg_valid rose, with every link quiescent since reset");
+    end
+  endtask
+
   // a new rate reaches pipe_rate only after six cycles of pipe_tx_elecidle
   task automatic check_rate_changes(input logic check);
     logic [2:0] rate;
@@ -1188,19 +1210,18 @@ module brezice_tile_tb;
     end
   endtask
 
-  // eieos period in gen3+ recovery
-  // A word on pipe_tx is judged by the state four cycles earlier, when its command was issued.
-  task automatic check_eieos(input longint stamp);
+  // ordered sets of gen3+ recovery, each judged by the state in which it began
+  // Every word on pipe_tx was chosen five cycles earlier, so a set that starts on pipe_tx four cycles
+  // after a state change still belongs to the state left.
+  task automatic check_recovery_sets(input longint stamp);
     int lane;
     int now;
-    int then;
-    int earlier;
+    int origin;
     int state;
-    logic settled;
+    int begun;
     logic [31:0] word;
     now = int'(stamp % 8);
-    then = int'((stamp + 4) % 8);
-    earlier = int'((stamp + 3) % 8);
+    origin = int'((stamp + 3) % 8);
     for (int k = 0; k < 4; k++) begin
       if (link_state(k) != state_seen[k][int'((stamp + 7) % 8)])
         stint[k]++;
@@ -1208,34 +1229,41 @@ module brezice_tile_tb;
       stint_seen[k][now] = stint[k];
       if (k >= links_used())
         continue;
-      state = state_seen[k][then];
+      state = state_seen[k][origin];
+      begun = stint_seen[k][origin];
       lane = position_lane(k, expect_reversed[k] ? force_width() - 1 : 0);
-      // a set whose command falls in the cycle of a state change may belong to either state, so the
-      // first set judged is the first that begins a cycle later
-      settled = stint_seen[k][then] == stint_seen[k][earlier];
-      if (state inside {S_RCVRLOCK, S_EQUALIZATION} && settled && stint_seen[k][then] != first_stint[k]) begin
-        first_stint[k] = stint_seen[k][then];
+      if (state inside {S_RCVRLOCK, S_EQUALIZATION} && begun != first_stint[k]) begin
+        first_stint[k] = begun;
         first_due[k] = 1'b1;
       end
-      if (!(state inside {S_RCVRLOCK, S_EQUALIZATION}) || pipe_rate[3*lane +: 3] < GEN3 || pipe_tx_elecidle[lane]) begin
+      if (!(state inside {S_RCVRLOCK, S_EQUALIZATION, S_RCVRCFG}) || pipe_rate[3*lane +: 3] < GEN3
+          || pipe_tx_elecidle[lane]) begin
         ts_run[k] = -1;
         continue;
       end
       if (!pipe_tx_valid[lane] || pipe_tx_sync[2*lane +: 2] != SYNC_OS)
         continue;
       word = pipe_tx_data[32*lane +: 32];
-      if (first_due[k] && settled) begin
+      if (state == S_RCVRCFG) begin
+        if (word[7:0] != TS2_G3)
+          fail($sformatf("link %0d: ordered set %08h began in Recovery.RcvrCfg, expected a TS2", k, word));
+        ts_run[k] = -1;
+        continue;
+      end
+      if (word != 32'hFF00FF00 && word[7:0] != TS1_G3)
+        fail($sformatf("link %0d: ordered set %08h began in state %0d, expected a TS1 or an EIEOS", k, word, state));
+      if (first_due[k]) begin
         if (word != 32'hFF00FF00)
           fail($sformatf("link %0d: first ordered set in state %0d starts with %08h, expected an EIEOS", k, state,
                          word));
         first_due[k] = 1'b0;
       end
       if (word == 32'hFF00FF00) begin
-        if (ts_run[k] >= 0 && eieos_stint[k] == stint_seen[k][then] && ts_run[k] != 32)
+        if (ts_run[k] >= 0 && eieos_stint[k] == begun && ts_run[k] != 32)
           fail($sformatf("link %0d: EIEOS after %0d TS in state %0d, expected one every 32", k, ts_run[k], state));
         ts_run[k] = 0;
-        eieos_stint[k] = stint_seen[k][then];
-      end else if (ts_run[k] >= 0 && word[7:0] inside {TS1_G3, TS2_G3}) begin
+        eieos_stint[k] = begun;
+      end else if (ts_run[k] >= 0) begin
         ts_run[k]++;
         if (ts_run[k] == 33)
           fail($sformatf("link %0d: 33 TS in state %0d since the last EIEOS, expected one every 32", k, state));
@@ -1288,6 +1316,7 @@ module brezice_tile_tb;
     if (reset_done && prst_q) begin
       was_running = 1'b1;
       check_status(stamp);
+      check_unloaded_pending();
       check_rate_changes(1'b1);
       check_pacing();
       for (int k = 0; k < 4; k++)
@@ -1298,7 +1327,7 @@ module brezice_tile_tb;
       check_symbol_words(stamp);
       check_partner_reports(stamp, 1'b0);
       check_tile_sets(stamp);
-      check_eieos(stamp);
+      check_recovery_sets(stamp);
       check_bifurcation_change();
       record_pipe_rx(stamp);
       check_ll_rx(stamp);
@@ -1337,6 +1366,13 @@ module brezice_tile_tb;
       release_age <= release_age + 1;
     end
     prst_q <= prst_n;
+    run_age <= prst_n ? run_age + 1 : 0;
+    cfg_inputs_seen[0] <= {cfg_bifurcation, cfg_steer};
+    cfg_inputs_seen[1] <= cfg_inputs_seen[0];
+    cfg_inputs_seen[2] <= cfg_inputs_seen[1];
+    loaded_seen[0] <= prst_n && (loaded_seen[0] || cfg_valid);
+    loaded_seen[1] <= prst_n && loaded_seen[0];
+    loaded_seen[2] <= prst_n && loaded_seen[1];
     link_up_q <= ll_link_up;
     if (cfg_valid && prst_q)
       cfg_ready_seen <= 1'b1;
@@ -2066,6 +2102,100 @@ module brezice_tile_tb;
     traffic(3000);
   endtask
 
+  task automatic run_steering();
+    logic [23:0] swapped;
+    // positions 2 and 3, and 6 and 7, swap lanes; every other position keeps its own
+    swapped = {3'd6, 3'd7, 3'd5, 3'd4, 3'd2, 3'd3, 3'd1, 3'd0};
+    cfg_steer = swapped;
+    steer_force = swapped;
+    set_partner(0, 8, GEN5, 1'b0, swapped, 2'd0);
+    partner_phase[0] = phases(12, 7);
+    apply_wiring();
+    power_up(8);
+    expect_link(0);
+    wait_l0(0, 60000);
+    traffic(2000);
+
+    // reset in mid-traffic with the map held at cfg_steer
+    @(posedge pclk);
+    prst_n <= 1'b0;
+    cfg_valid <= 1'b0;
+    wait_cycles(20);
+    prst_n <= 1'b1;
+    wait_cycles(100);
+    @(posedge pclk);
+    cfg_valid <= 1'b1;
+    wait_l0(0, 60000);
+    traffic(2000);
+
+    // reset in mid-traffic with the inputs at their reset values, then the map loaded ahead of cfg_valid
+    @(posedge pclk);
+    prst_n <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_steer <= STEER_IDENTITY;
+    wait_cycles(20);
+    prst_n <= 1'b1;
+    wait_cycles(100);
+    cfg_steer <= swapped;
+    wait_cycles(50);
+    @(posedge pclk);
+    cfg_valid <= 1'b1;
+    wait_l0(0, 60000);
+    traffic(2000);
+  endtask
+
+  task automatic run_upconfigure();
+    logic [23:0] swapped;
+    logic [7:0] numbered;
+    int lane;
+    // lanes 0 and 7 swap positions, so lane 0 lies outside the x4 link
+    swapped = {3'd0, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd7};
+    cfg_steer = swapped;
+    steer_force = swapped;
+    cfg_target_width = {4'd8, 4'd8, 4'd8, 4'd4};
+    set_partner(0, 8, GEN5, 1'b0, swapped, 2'd0);
+    partner_phase[0] = phases(6, 11);
+    partner_outside[0] = 1'b1;
+    apply_wiring();
+    power_up(8);
+    expect_link(0);
+    wait_l0(0, 60000);
+    traffic(2000);
+
+    @(posedge pclk);
+    cfg_target_width[3:0] <= 4'd8;
+    pulse_retrain(0);
+    wait_state(0, S_RCVRLOCK, 100);
+    expect_link(0);
+    wait_state(0, S_LW_START, 20000);
+    for (int i = 4; i < 8; i++) begin
+      lane = position_lane(0, i);
+      if (pipe_rx_elecidle[lane])
+        fail($sformatf("bench: partner silent on lane %0d, outside the link, as Config.Linkwidth.Start began", lane));
+    end
+
+    // lane numbers and link number that the tile sends in Config.Complete
+    numbered = '0;
+    wait_state(0, S_CFG_COMPLETE, 20000);
+    while (link_state(0) != S_L0) begin
+      @(posedge pclk);
+      for (int q = 0; q < 8; q++) begin
+        if (!recv_ts[0][q] || !recv_ts2[0][q])
+          continue;
+        numbered[q] = 1'b1;
+        if (recv_ts_link[0][8*q +: 8] != 8'd0 || recv_ts_lane[0][8*q +: 8] != 8'(q))
+          fail($sformatf("partner lane %0d received TS2 with link %02h lane %02h, expected link 0 lane %0d", q,
+                         recv_ts_link[0][8*q +: 8], recv_ts_lane[0][8*q +: 8], q));
+      end
+      if (cycle > watchdog)
+        finish_test();
+    end
+    if (numbered != 8'hFF)
+      fail($sformatf("partner lanes %08b received no TS2 in Config.Complete", ~numbered));
+    wait_l0(0, 20000);
+    traffic(2000);
+  endtask
+
   // outputs of phase group g: lanes and slots 2g and 2g+1, link g
   function automatic logic [63:0] group_outputs(input int g);
     logic [63:0] value;
@@ -2261,6 +2391,8 @@ module brezice_tile_tb;
       "gen12": run_gen12();
       "disabled": run_disabled();
       "reset": run_reset();
+      "steering": run_steering();
+      "upconfigure": run_upconfigure();
       "clocks": run_clocks();
       default: fail($sformatf("no run named %s", test));
     endcase
