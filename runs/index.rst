@@ -180,7 +180,7 @@ mode, in ps. Area is the standard-cell area without taps.
      -
    * - `tile_mutants_4 <tile_mutants_4.rst>`_
      - tile
-     - this commit
+     - d16250e
      - bench and mutants, 30 of 30 and 20 of 20 caught (mutants 90, 97 and 107 caught)
      -
      -

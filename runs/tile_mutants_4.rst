@@ -71,14 +71,14 @@ Sign-off
 --------
 
 ``signoff run signoff/brezice_tile.toml --only bench,coverage -j 2`` with the
-bench of this commit::
+bench of commit d16250e::
 
    PASS  coverage     3 of 3 items passed, 583 s
    PASS  bench        19 of 19 items passed, 583 s
    figures: bench_lane_words_per_kcycle=984 bench_ll_tx_words_per_kcycle=981 bench_rx_latency_cycles=5 bench_cycles=26840
 
 ``signoff run signoff/brezice_tile.toml --only mutants -j 2`` with the bench
-of this commit (the last two lines from the run's ``report.json``)::
+of commit d16250e (the last two lines from the run's ``report.json``)::
 
    PASS  mutants      2 of 2 items passed, 458 s
    all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
