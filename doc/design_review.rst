@@ -94,8 +94,9 @@ benches' plusargs (``+test=NAME``).
        is built for the window.
      - early sign-off of the constraints at both levels in CI, placed timing
        in capture mode, sign-off timing in capture
-     - constraints pass the early sign-off and capture setup is met at
-       placement (+31.6 ps); sign-off timing after routing is open
+     - closed: sign-off capture setup is met after routing, +79.2 ps in
+       the tile (``tile_signoff_10``) and +292.5 ps in the cluster, whose
+       worst capture path is ``scan_en`` to a tile (``cluster_signoff_8``)
    * - R8
      - An x8 link in L0 and a write of 2 x4. The selects of slots 4 to 7
        change and LTSSM 1 starts Detect on lanes under link 0.
@@ -113,8 +114,10 @@ benches' plusargs (``+test=NAME``).
      - Each bump feeds M9 at each strap under its 20 um pad. The limit is
        split 0.4% tile and 2.0% cluster, confirmed by an early IR run.
      - early IR run with a uniform current map, sign-off IR at both levels
-     - the tile's early run reads 0.16% against its 0.4% share; the cluster
-       grid and sign-off IR are open
+     - closed: sign-off IR reads VSS 0.320% in the tile
+       (``tile_signoff_10``) and VSS 1.36% in the cluster
+       (``cluster_signoff_8``); the sum at 1.25 times the workload is 2.10%
+       against 3%
    * - R10
      - The trunk from the ``pclk`` port to tile 0 is about 530 um, 264 to
        319 ps at the slow corner with derates, against the 245 ps planned
@@ -123,8 +126,9 @@ benches' plusargs (``+test=NAME``).
      - Tile tree 290 ps and trunk 300 ps, 590 ps against 595 ps.
      - own insertion script on the tile's first clock tree and on the cluster
        trunk
-     - the tile's first tree reads 332.8 ps, within the 350 ps limit but over
-       the 290 ps planned; the trunk is open
+     - closed: the routed tile reads 309.9 ps (``tile_signoff_10``), and
+       the flat insertion from the cluster root is 569.8 ps against 595 ps
+       (flat timing of ``cluster_route_7``)
    * - R11
      - 70 ps in the tile and 15 ps on the trunk leave out the derates on
        the 180 ps of trunk that tiles 0 and 7 do not share, giving 103 to
@@ -133,10 +137,10 @@ benches' plusargs (``+test=NAME``).
      - Tile 60 ps with derates and trunk arrivals within 10 ps, 88 ps
        against 100 ps.
      - own skew script with derates, tile and cluster
-     - the tile's first tree reads 71.7 ps, within the 80 ps limit but over
-       the 60 ps planned; the cluster reads 114.8 ps in run
-       ``cluster_route_5`` (tiles 66.8 ps each, 200 ps of unshared trunk,
-       pins within 14.8 ps) and is open
+     - closed: the routed tile reads 56.8 ps (``tile_signoff_10``), and the
+       flat skew across the cluster 86.3 ps against 100 ps (flat timing of
+       ``cluster_route_7``), after the flavour balance of both routed trees;
+       it was 114.8 ps in ``cluster_route_5``
    * - R12
      - An outline set at 57% on the synthesized netlist places at 63% after
        the ``SDFH`` swap and routes at 68 to 80%.
@@ -144,7 +148,8 @@ benches' plusargs (``+test=NAME``).
      - The trial outline counts every flop as ``SDFHx1`` and adds 15%. The
        outline is fixed from the first routed pass.
      - own utilization script on the routed tile
-     - 55.0% after the first clock tree; the routed figure is open
+     - closed: 56.58% routed in the fixed 144.18 x 72.09 um outline
+       (``tile_signoff_10``)
    * - R13
      - R1 to R5 give 4 or 6 cycles of latency, depending on the edges
        counted.
@@ -160,14 +165,16 @@ benches' plusargs (``+test=NAME``).
      - minor
      - The clocks and test ports are listed as exceptions.
      - sign-off structure check
-     - open, no full sign-off run yet
+     - closed, the check passes at both levels (``tile_signoff_10``,
+       ``cluster_signoff_8``)
    * - R15
      - ``tclk0`` to ``tclk3`` as unrelated clocks make every path between
        phase groups an unlisted crossing.
      - minor
      - The test clocks are related clocks of fixed phase.
      - sign-off crossing check in shift and capture
-     - open, no full sign-off run yet
+     - closed, the check passes at both levels with the test clocks
+       declared related (``tile_signoff_10``, ``cluster_signoff_8``)
    * - R16
      - Stitching by location can hang a synchronizer's first stage on
        another flop.
@@ -175,7 +182,10 @@ benches' plusargs (``+test=NAME``).
      - Synchronizer stages are stitched in order, and no chain ends on a
        first stage.
      - sign-off crossing check after layout
-     - open; the stitching script keeps synchronizer stages in order
+     - closed for function: the crossing check passes on the routed
+       netlists of both levels (``tile_signoff_10``, ``cluster_signoff_8``)
+       with ``scan_en`` at 0. The stage order within a chain is kept by the
+       stitching script and is not checked by a tool.
    * - R17
      - The lane units hold 60% of the cells in half the height, about 70%
        local utilization.

@@ -12,7 +12,11 @@ The figures below come from the routed cluster of run ``cluster_route_6``,
 its sign-off run ``cluster_signoff_7`` and the tile of run
 ``tile_signoff_9``, all built at commit 6a078ab. Figures that were measured
 on those databases for these notes say how they were measured. Both levels
-end SIGNOFF PASS on those files.
+end SIGNOFF PASS on those files. The build of record, made by ``make signoff``
+from an empty build folder (run ``make_signoff_1``), has the same tile and a
+cluster routed anew from its tree repair on, whose flat figures differ by a
+few picoseconds: ``pclk`` insertion 568.8 ps and skew 84.6 ps
+(``cluster_route_7``). *Brezice-LTSSM results* gives its figures.
 
 Outline
 -------
@@ -635,10 +639,10 @@ Known weaknesses
 * The flow repeats exactly only on one machine kind. A block rebuilt on
   another machine needs its whole sign-off again, and its insertion delay,
   pin arrivals and port slacks will differ from these figures.
-* The block has not been rebuilt from an empty build folder at commit
-  6a078ab. The cluster's floorplan and grid come from an earlier build with
-  the same inputs, and the tile was swapped and finished in place from the
-  route of ``tile_signoff_8``.
+* The tile's gate-level simulation of the final netlist fails one bench
+  check of ``sts_cfg_pending`` after the first configuration load, while
+  the RTL and the synthesized netlist pass (run ``release_1``), so release
+  1.0 is not signed off.
 * A repair on a routed database costs a full detailed route (1 h 29 min for
   the cluster with 12 threads in ``cluster_route_6``), so an ECO to the block
   is slow.

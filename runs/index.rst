@@ -528,3 +528,63 @@ mode, in ps. Area is the standard-cell area without taps.
      -
      -
      -
+   * - `make_signoff_1 <make_signoff_1.rst>`_
+     - tile and cluster
+     - 0531f7e
+     - make signoff from an empty build folder, every step passed in 4 h 50 min
+     - tile +9.5, cluster +55.0 (func)
+     - 0
+     - tile +2.8, cluster +6.9; flat +2.9
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,585 (tile cells), 26,035 (cells of the top)
+   * - `tile_signoff_10 <make_signoff_1.rst>`_
+     - tile
+     - 0531f7e (make_signoff_1)
+     - whole sign-off run, SIGNOFF PASS; build identical to tile_signoff_9
+     - +9.5 (func), +79.2 (capture)
+     - 0
+     - +2.8
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,585 (cells)
+   * - `cluster_route_7 <make_signoff_1.rst>`_
+     - cluster
+     - 0531f7e (make_signoff_1)
+     - every stage from synthesis to GDS, own checks, flat skew 84.6 ps
+     - +56.0 (flow, func)
+     - 0
+     - +6.9 (flow, FF); flat +2.9
+     - 0
+     - 0 (router)
+     - 26,035 (cells of the top)
+   * - `cluster_signoff_8 <make_signoff_1.rst>`_
+     - cluster
+     - 0531f7e (files of cluster_route_7)
+     - whole sign-off run, SIGNOFF PASS
+     - +55.0 (func), +292.5 (capture)
+     - 0
+     - +6.9 (every mode)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 26,035 (cells of the top)
+   * - `tile_release_1 <release_1.rst>`_
+     - tile
+     - a6011b2 (files of tile_signoff_10)
+     - release run, SIGNOFF FAIL on gatesim of the final netlist (6 of 12 runs)
+     - +9.5 (func)
+     - 0
+     - +2.8
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,585 (cells)
+   * - `cluster_release_1 <release_1.rst>`_
+     - cluster
+     - a6011b2 (files of cluster_route_7)
+     - release run, SIGNOFF FAIL on levels only, from tile_release_1
+     - +55.0 (func)
+     - 0
+     - +6.9 (every mode)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 26,035 (cells of the top)

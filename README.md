@@ -10,56 +10,71 @@ eight tiles in a row along the PHY edge and adds the AHB-Lite register file
 for all 32 links, the shared timeout prescaler, the reset synchronizers and
 the interrupt. Modes are functional, scan shift and scan capture.
 
-![routed tile](runs/tile_signoff_9.png)
+![routed tile](runs/tile_signoff_10.png)
 
-The routed tile (build of run `tile_signoff_9`): lane columns in the south, the crossbar
-(orange) at both ends of the band above them, the LTSSM bank and consensus
-arbiter (purple) at its centre, the tile's own registers along the north edge.
+The routed tile (run `tile_signoff_10`): lane columns in the south, the
+crossbar (orange) at both ends of the band above them, the LTSSM bank and
+consensus arbiter (purple) at its centre, the tile's own registers along the
+north edge.
 
-Both levels pass the `signoff` command on the present build: the tile's
-whole run (`tile_signoff_9`, its tree balanced by flavour on the route) and
-the cluster's (`cluster_signoff_7`, on the files of `cluster_route_6`, built
-by make on that tile) end SIGNOFF PASS. The own checks of measurement, scan
-shift and static drop in shift pass at both levels, and the project's flat
-timing across the hierarchy meets setup, hold and `pclk` skew (86.3 ps
-against 100 ps) in every mode. `signoff/pending` is empty. A `make signoff`
-from an empty build folder has not been run at this commit.
-`STEER_SOURCES` is 4 (run `sizing`).
+Release 1.0 is tagged `v1.0`; its figures come from the build of one
+`make signoff` from an empty build folder at commit 0531f7e (run
+`make_signoff_1`, 4 h 50 min), in which every step passed: SIGNOFF PASS at
+both levels (`tile_signoff_10`, `cluster_signoff_8`) and every own check
+(flat timing in every mode at both corners, measures, scan shift on every
+chain and phase at both levels, four-state simulation, shift IR). The flow's
+inputs are unchanged at the release commit. The release runs there
+(`tile_release_1`, `cluster_release_1`, commit a6011b2) end SIGNOFF FAIL:
+the tile bench's newer check of `sts_cfg_pending` after the first
+configuration load fails on the final netlist in gate-level simulation while
+the RTL and the synthesized netlist pass, and the cluster's `levels` check
+follows from it. Both stand in `signoff/pending`, so release 1.0 is not
+signed off. `STEER_SOURCES` is 4 (run `sizing`).
+
+At 1.0 these are closed: sign-off of both levels on a clean build, flat
+timing with `pclk` skew (84.6 ps of 100) and insertion (568.8 of 595 ps),
+the fixed tile outline in the limits, the hand-off views and their check,
+every tile mutant of the draw, the two cluster survivors by the own
+crossing check, and the unknown-value case of the scan shift simulation.
+Open: the tile's gate-level failure above and the cluster's `levels` row.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+Figures come from the build of `make signoff` at commit 0531f7e from an
+empty build folder (run `make_signoff_1`): the tile's sign-off
+`tile_signoff_10`, the cluster's build `cluster_route_7` and its sign-off
+`cluster_signoff_8`. The flow's inputs are the same at the release commit,
+and the release runs `tile_release_1` and `cluster_release_1` judged the
+same files there. `doc/results.rst` gives every mode and level in tables.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | bench workload runs, f317ab8 |
-| transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | bench workload runs, f317ab8 |
-| receive latency, `rx_latency_cycles` | at most 6 | 5 | bench workload runs, f317ab8 |
-| tile setup, slow corner, extracted | met in every mode | met: func +9.5 ps, capture +79.2 ps, shift +1,360.2 ps | tile_signoff_9, 6a078ab |
-| tile hold, fast and slow corners | met in every mode | met, +2.8 ps worst, with inputs held for data 40 ps before the mean clock | tile_signoff_9, 6a078ab |
-| tile slew | at most 320 ps | met, worst 305.7 ps (8 pins up to 373.5 ps in tile_signoff_7, before the swap stage's slew swaps) | tile_signoff_9, 6a078ab |
-| PCLK insertion delay in the tile | at most 350 ps (290 planned) | 309.9 ps, with the buffer on the `pclk` port | tile_signoff_9, 6a078ab |
-| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 56.8 ps after the flavour balance of the routed tree (72.3 ps before) | tile_signoff_9, 6a078ab |
-| tile utilization | 57% | 56.58% routed in the 144.18 x 72.09 um outline (57.02% in 143.64 x 71.82 um) | tile_signoff_9, 6a078ab |
-| SLVT share | at most 32% | 4.46% routed | tile_signoff_9, 6a078ab |
-| hold-buffer area | at most 8% | 5.27% routed | tile_signoff_9, 6a078ab |
-| tile DRC and routing | clean | 0 detailed-route violations, DRC and LVS pass (DRC on 36 of 120 windows) | tile_signoff_9, 6a078ab |
-| tile scan shift, 16 chains on four phases | every chain passes | passes, 370 to 373 flops a chain | tile_signoff_9, 6a078ab |
-| tile size | about 26,000 instances (estimate) | 33,754 placed instances, 37,089 cells after the tree, repair and routing; corrected in the plan | tile_final_1, a9f34a1 |
-| static IR drop of the tile, early | 0.4% share | 0.16% at 1.6 W/mm2, uniform map | tile_place_2, f317ab8 |
-| static IR drop of the tile, functional | 0.4% share | VSS 0.320%, VDD 0.311% | tile_signoff_9, 6a078ab |
-| mutants caught, cluster bench | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | cluster_mutants_4, 61b2b34 |
-| mutants caught, tile bench | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | tile_mutants_3, 7e4b9d1 |
-| coverage, lines and branches | 90% | passes at both levels | CI, 3e1304d |
-| cluster routing and DRC | clean | 0 detailed-route violations; sign-off routing, DRC (244 of 1,220 windows) and LVS pass | cluster_signoff_7, 6a078ab |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 569.8 ps; tiles 275.6 to 275.8 ps each from their pin | cluster_route_6, 6a078ab |
-| PCLK skew across the cluster, flat, common path pessimism removed | at most 100 ps | 86.3 ps (tile 4 late against tile 1 early); tiles 51.3 ps each; 114.8 ps in cluster_route_5 | cluster_route_6, 6a078ab |
-| flat timing, slow setup and fast hold | met in every mode | met: setup func +9.5 ps, shift +962.5 ps, capture +263.9 ps; hold +2.9 ps in every mode (-6.6 ps and -18.2 ps in cluster_route_4) | cluster_route_6, 6a078ab |
-| cluster setup and hold (sign-off) | met in every mode | met in every mode: setup func +54.4 ps, capture +296.2 ps, shift +1,330.5 ps; hold +6.6 ps at FF | cluster_signoff_7, 6a078ab |
-| cluster slew (sign-off) | at most 320 ps | met, worst 283.0 ps (4 pins at 373.7 ps in cluster_signoff_4, before the 100 um wire cut) | cluster_signoff_7, 6a078ab |
-| cluster SLVT share and hold buffers | at most 32% and 8% | 4.60% and 5.00% for the whole cluster (top alone 6.33% and 1.92%) | cluster_route_6, 6a078ab |
-| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,036 | cluster_route_6, 6a078ab |
-| static IR drop, functional, cluster | 2.0% share | VDD 1.19%, VSS 1.36% | cluster_signoff_7, 6a078ab |
-| static IR drop in shift, tile and cluster | 0.4% and 2.0% shares | tile VDD 0.052%, VSS 0.055% (tile_signoff_9, 6a078ab); cluster VDD 0.276%, VSS 0.319% (cluster_route_6, 6a078ab) | tile_signoff_9, cluster_route_6 |
-| cluster scan shift, 16 chains | every chain passes | passes, 3,204 to 3,215 bits a chain, within 0.21% of their mean | cluster_route_6, 6a078ab |
+| receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | tile_signoff_10, cluster_signoff_8 |
+| transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | tile_signoff_10, cluster_signoff_8 |
+| receive latency, `rx_latency_cycles` | at most 6 | 5 | tile_signoff_10, cluster_signoff_8 |
+| tile setup at SS, extracted | met in every mode | func +9.5 ps, capture +79.2 ps, shift +1,360.2 ps | tile_signoff_10 |
+| tile hold at FF | met in every mode | +2.8 ps worst (shift and capture), +2.9 ps in func | tile_signoff_10 |
+| tile slew | at most 320 ps | met, worst 305.7 ps | tile_signoff_10 |
+| PCLK insertion in the tile | at most 350 ps (290 planned) | 309.9 ps alone, with the buffer on the `pclk` port; 275.6 to 275.8 ps in the cluster | tile_signoff_10, cluster_route_7 |
+| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 56.8 ps alone, 51.3 ps in the cluster | tile_signoff_10, cluster_route_7 |
+| tile utilization | 57% | 56.58% in the 144.18 x 72.09 um outline (limits' die area 10,394 um2) | tile_signoff_10 |
+| SLVT share | at most 32% | tile 4.46%, whole cluster 4.59% | tile_signoff_10, cluster_route_7 |
+| hold-buffer area | at most 8% | tile 5.27%, whole cluster 5.00% | tile_signoff_10, cluster_route_7 |
+| placed instances, whole cluster | about 222,000 (estimate); corrected to about 300,000 at placement | 298,176 at placement (8 x 33,792 and 27,840 in the top); 357,099 after tree, repair and routing, without fillers | make_signoff_1 |
+| tile size | about 26,000 instances (estimate); corrected to about 33,800 | 33,792 at placement, taps included; 40,710 routed | make_signoff_1 |
+| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,035 | cluster_route_7 |
+| cluster setup at SS | met in every mode | func +55.0 ps, capture +292.5 ps, shift +978.4 ps (an output; +1,340.3 ps between registers) | cluster_signoff_8 |
+| cluster hold at FF | met in every mode | +6.9 ps in every mode | cluster_signoff_8 |
+| cluster slew | at most 320 ps | met, worst 271 ps | cluster_signoff_8 |
+| flat timing across the hierarchy | met in every mode | setup func +9.5 ps, shift +959.7 ps, capture +261.4 ps; hold +2.9 ps at FF in every mode | cluster_route_7 |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 568.8 ps | cluster_route_7 |
+| PCLK skew across the cluster, flat | at most 100 ps | 84.6 ps (tile 0 late against tile 7 early) | cluster_route_7 |
+| static IR drop, functional, at 1.25 times the workload | at most 3% per rail | VDD 1.88%, VSS 2.10% (tile and cluster summed and scaled) | tile_signoff_10, cluster_signoff_8 |
+| static IR drop in shift | at most 3% per rail | VDD 0.328%, VSS 0.374% (tile and cluster summed) | make_signoff_1 |
+| scan shift, every chain on every phase | every chain passes | tile 16 chains of 370 to 373 flops; cluster 16 chains of 3,204 to 3,215 | make_signoff_1 |
+| DRC, LVS and routing | clean | 0 detailed-route violations at both levels; DRC (tile 36 of 120 windows, cluster 244 of 1,220) and LVS pass | tile_signoff_10, cluster_signoff_8 |
+| mutants caught | 26 of 30 and 14 of 20 | tile 30 and 20; cluster 29 and 19, its two survivors caught by the own crossing check | tile_mutants_4, cluster_mutants_5 |
+| coverage, lines and branches | 90% | passes at both levels | tile_signoff_10, cluster_signoff_8 |
 
 ## Using it
 
@@ -70,13 +85,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the early IR estimate and every bad-input case (33 min 26 s from a fresh clone at fa8fc22 with nothing else running, 21 min 27 s at 28197f7) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the own crossing check, the early IR estimate and every bad-input case (17 min 44 s from a fresh clone at a6011b2 with an empty HOME, at low priority beside the cluster's route) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
 | `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS: one detailed route to the end, then threshold swaps in place on its parasitics. `CLUSTER_ECO=1` adds the repair stage on the routed cluster, which routes every net again, and then caps the first route at two passes |
 | `make tile-scan-shift`, `make cluster-scan-shift` | the scan shift simulation through every chain on its own phase (`flow/checks.mk`) |
 | `make flat-timing`, `cluster-measure`, `tile-ir-shift`, `cluster-ir-shift` | flat timing across the hierarchy, the cluster's SLVT and hold-buffer shares and the static drop in shift (`flow/measure.mk`) |
-| `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check; fails unless sign-off passes |
+| `make crossing-check`, `crossing-cases` | the crossing rules bound into the cluster's RTL bench, and the two mutants they must catch (`flow/crossing.mk`) |
+| `make handoff`, `handoff-check`, `handoff-cases` | the hand-off folders `build/handoff/brezice_tile` and `build/handoff/brezice_cluster` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode) and the check that reads them back (`flow/handoff.mk`) |
+| `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check, the tile's sign-off beside the cluster's build; each step prints the time it ended, and the target fails unless sign-off passes |
 
 Open items stand in `signoff/pending`, each with its figure and run. Since
 `tile_signoff_9`, `cluster_signoff_7` and the flat timing of
@@ -104,6 +121,7 @@ the plan's tile outline section).
   incremental route of 24 hold buffers on the cluster kept its count low
   (476 violations at 60% of the first pass) but walked the whole die at the
   speed of a full route, and was stopped.
+
 - The wire estimates do not see the clock trunks' double spacing, and put
   the trunk's arrival at tile 7's `pclk` pin 23 to 42 ps later at FF than
   the extracted route (`cluster_route_2`). The hold repair now derates the
@@ -112,61 +130,86 @@ the plan's tile outline section).
   55.0 ps in `cluster_route_3`, more than they need on the central tiles.
   The estimate itself is not corrected, and the clock balance of the top's
   registers against the tiles still rests on it.
+
 - Skew across the cluster, with common path pessimism removed, meets its
-  limit with 13.7 ps to spare (86.3 ps in `cluster_route_6`), only after
+  limit with 15.4 ps to spare (84.6 ps in `cluster_route_7`), only after
   the flavour balance of both routed trees; it was 114.8 ps in
   `cluster_route_5`. Each tile keeps 51.3 ps of its own, and the derates on
   the trunk that two tiles do not share add about 20 ps, so a tile whose
   tree comes out a few picoseconds wider, or a trunk routed less evenly,
   eats most of that margin. The flavour balance can only slow the early
-  side of a tree whose late side is already SLVT, and it raised the flat
-  insertion by 13 ps to 569.8 ps (limit 595 ps).
+  side of a tree whose late side is already SLVT, and the flat insertion is
+  568.8 ps of the 595 ps allowed.
+
 - The tiles' timing views give their input pins no transition limit, so
   the cluster's constraints set the kit's 320 ps on the design; before that,
   long top wires into the tiles went unrepaired and unchecked by sign-off
   (up to 3.5 ns at tile 0's scan inputs). With the limit, a fanout cap of
   32 and wires cut at 100 um, the routed cluster has no pin over
   (`cluster_route_5`, `cluster_route_6`).
-- The cluster's top has 26,036 cells of its own against the requirements'
-  estimate of 14,000 (locked limit 28,000), about 1,600 fewer than in
-  `cluster_route_4`, since the tiles now take the hold at their inputs.
+
+- The cluster's top has 26,035 cells of its own against the
+  requirements' estimate of 14,000 (locked limit 28,000), since the tiles
+  take the hold at their inputs and the top repairs slew with a margin.
+
 - The tiles hold their inputs for data 40 ps before their mean clock, so
   that flat timing across the hierarchy meets hold where the views, which
   carry no derates, and the trunk's branches differ from the tile alone.
   This costs the tile about 2,200 cells, 1.3 points of utilization (56.58%)
   and 2.2 points of hold-buffer area (5.27%).
-- The cluster of `cluster_route_6` was rebuilt by make from placement on
-  the final tile views, but its floorplan and power grid come from an
-  earlier build whose inputs had not changed, and the tile was swapped,
-  finished and viewed in place from the routed tile of `tile_signoff_8`.
-  A `make signoff` from an empty build folder has not been run on this
-  commit.
+
 - The tile's swap stage for sign-off's margins reads its paths from the
   timing report, because the resizer's own swap and the path objects of
   setup paths crashed (signal 11) on the tile's routed database.
+
 - Flat timing was not judged on the global route's estimate of this build,
   only on the routed files.
-- Three tile mutants survive (the arbiter's own reset of two groups and one
-  lane's freshness flag); the interface does not state what a test of them
-  would need (run `tile_mutants_3`). Two cluster mutants survive (8 of
-  the first set and 108 of the control set, run `cluster_mutants_4`). Both
-  act on a crossing's acknowledge in a way that no port shows in a
-  simulation without delays.
-- The scan shift simulation has not been seen to fail on an unknown value
-  through its driver.
-- The flow repeats exactly only on one machine kind. One machine gave the
-  tile of `tile_eco_4`, slightly different from global route on; a rebuild
-  from an empty build folder on this machine gave the figures of
-  `tile_eco_3` again (run `tile_signoff_6`). A tile rebuilt elsewhere needs
-  its whole sign-off again.
+
+- The flow repeats exactly only in part. From an empty build folder
+  (`make_signoff_1`) the tile came out identical to `tile_signoff_9`, but
+  the cluster's repair on its tree mirrored 12,602 instances in detailed
+  placement against 12,603 before, from identical inputs, and its global
+  and detailed routes differ from `cluster_route_6` from there on. Its
+  figures moved by at most a few picoseconds (flat skew 86.3 to 84.6 ps).
+  On another machine kind, the tile of `tile_eco_4` differed from global
+  route on. A block rebuilt elsewhere needs its whole sign-off again.
+
 - The cluster's flow scripts repeat parts of the tile's stage scripts, and
   its swap stage repeats the repair procedures' swap stage.
+
+- The scan shift simulation runs with two states. An unknown value takes a
+  random value in each of two runs and is found only where the two runs
+  draw different values; the bad-input case `scan_unknown_input` relies on
+  seeds 1 and 2 doing so.
+
+- The crossing rules are an own check on the RTL with zero delays, not a
+  sign-off check, because the sign-off bench may not reach inside the
+  design. Its bad input for mutant 108 inverts the acknowledge in every
+  slice, and mutant 8 is caught in one run only (`reset_hclk`), where the
+  prescaler's acknowledge toggle happens to be 1 as the reset starts
+  (`cluster_mutants_5`).
+
+- The hand-off SDCs turn the port delays that the constraints give against
+  a register's clock pin into numbers, exact for setup at SS and hold at FF
+  only. The cluster's Liberty views assume clock edges of 12, 9 and 8 ps at
+  the ports and carry no supply pins.
+
+- CI was last timed at 17 min 44 s at low priority beside the cluster's
+  route and two sign-off runs, not on an idle machine.
+
+- The tile's final netlist fails the bench's check that `sts_cfg_pending`
+  falls two cycles after `cfg_valid` rises, in gate-level simulation, in 6
+  of 12 runs from every start; the RTL and the synthesized netlist pass,
+  and equivalence proves the final netlist equal to the synthesized one
+  (`release_1`). The cause was not found, and release 1.0 is therefore not
+  signed off.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with clocking, resets, test modes,
   floorplan and the derived budgets
 - `doc/interface.rst`: ports, registers and link training
+- `doc/results.rst`: results by mode and level from the build of record
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: the review findings and what covers them
 - `runs/`: the run table and a record of each run that decided something
