@@ -1432,9 +1432,11 @@ module brezice_tile_tb;
   end
 
   // scenario tasks
+  // Scenario steps run on the falling edge of pclk, so a checker and every flop of the tile see a
+  // driven input from the same rising edge on, also in a netlist whose clocks pass through cells.
 
   task automatic wait_cycles(input int n);
-    repeat (n) @(posedge pclk);
+    repeat (n) @(negedge pclk);
   endtask
 
   task automatic apply_wiring();
@@ -1507,7 +1509,7 @@ module brezice_tile_tb;
   endtask
 
   task automatic restart_partner(input int j);
-    @(posedge pclk);
+    @(negedge pclk);
     partner_rst_n[j] <= 1'b0;
     wait_cycles(2);
     partner_rst_n[j] <= 1'b1;
@@ -1519,7 +1521,7 @@ module brezice_tile_tb;
     waited = 0;
     settled = 0;
     while (settled < 40) begin
-      @(posedge pclk);
+      @(negedge pclk);
       settled = link_state(k) == S_L0 && sts_link_rate[3*k +: 3] == expect_rate[k] ? settled + 1 : 0;
       waited++;
       if (waited > limit) begin
@@ -1537,7 +1539,7 @@ module brezice_tile_tb;
     int waited;
     waited = 0;
     while (link_state(k) != state) begin
-      @(posedge pclk);
+      @(negedge pclk);
       waited++;
       if (waited > limit) begin
         fail($sformatf("link %0d did not reach state %0d within %0d cycles (state %0d)", k, state, limit,
@@ -1548,14 +1550,14 @@ module brezice_tile_tb;
   endtask
 
   task automatic pulse_retrain(input int k);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_retrain[k] <= 1'b1;
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_retrain[k] <= 1'b0;
   endtask
 
   task automatic power_up(input int config_delay);
-    @(posedge pclk);
+    @(negedge pclk);
     prst_n <= 1'b0;
     cfg_valid <= 1'b0;
     for (int j = 0; j < 4; j++)
@@ -1699,7 +1701,7 @@ module brezice_tile_tb;
     traffic(3000);
 
     hold_l0[0] = 1'b1;
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_hot_reset[1] <= 1'b1;
     // the bit stays high for twice the two ticks that Hot Reset lasts on its own
     wait_state(1, S_HOT_RESET, 20000);
@@ -1742,13 +1744,13 @@ module brezice_tile_tb;
     hold_l0 = 4'h0;
 
     // link 3 to gen3, then to x1
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_rate[11:9] <= GEN3;
     target_rate_changed = cycle;
     wait_state(3, S_RCVRLOCK, 200);
     expect_link(3);
     wait_l0(3, 30000);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_width[15:12] <= 4'd1;
     pulse_retrain(3);
     wait_state(3, S_RCVRLOCK, 100);
@@ -1756,7 +1758,7 @@ module brezice_tile_tb;
     wait_state(3, S_LW_START, 20000);
     wait_l0(3, 20000);
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_hot_reset[2] <= 1'b1;
     wait_state(2, S_HOT_RESET, 20000);
     cfg_hot_reset[2] <= 1'b0;
@@ -1767,7 +1769,7 @@ module brezice_tile_tb;
 
     // reset with every link up
     // The map written during the reset names lane 2 twice and lane 3 never, and is replaced by the identity.
-    @(posedge pclk);
+    @(negedge pclk);
     prst_n <= 1'b0;
     cfg_valid <= 1'b0;
     steer = {3'd7, 3'd6, 3'd5, 3'd4, 3'd2, 3'd2, 3'd1, 3'd0};
@@ -1785,7 +1787,7 @@ module brezice_tile_tb;
     apply_wiring();
     for (int j = 0; j < 4; j++)
       restart_partner(j);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_valid <= 1'b1;
     for (int k = 0; k < 4; k++)
       expect_link(k);
@@ -1819,7 +1821,7 @@ module brezice_tile_tb;
     hold_l0[0] = 1'b0;
 
     // the partner asks for Disabled; with cfg_disable low the link comes back through Detect
-    @(posedge pclk);
+    @(negedge pclk);
     partner_direct[0] <= 2'b10;
     partner_recover[0] <= 1'b1;
     wait_state(0, S_DISABLED, 20000);
@@ -1841,14 +1843,14 @@ module brezice_tile_tb;
     wait_l0(0, 60000);
     traffic(2000);
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_width[3:0] <= 4'd8;
     pulse_retrain(0);
     wait_state(0, S_RCVRLOCK, 100);
     expect_link(0);
     saw_configuration = 1'b0;
     while (link_state(0) != S_L0) begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (link_state(0) == S_LW_START)
         saw_configuration = 1'b1;
       if (cycle > watchdog)
@@ -1859,7 +1861,7 @@ module brezice_tile_tb;
     wait_l0(0, 20000);
     traffic(2000);
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_width[3:0] <= 4'd2;
     pulse_retrain(0);
     wait_state(0, S_RCVRLOCK, 100);
@@ -1869,7 +1871,7 @@ module brezice_tile_tb;
     traffic(2000);
 
     // a lane that is detected but never trains: Polling drops it and the link comes up x4
-    @(posedge pclk);
+    @(negedge pclk);
     partner_mute[0] = 8'b0010_0000;
     cfg_hot_reset[0] <= 1'b1;
     wait_state(0, S_HOT_RESET, 20000);
@@ -1899,25 +1901,25 @@ module brezice_tile_tb;
     if (equalizations[0] != 1)
       fail("link 0: equalized again without a rate change");
 
-    @(posedge pclk);
+    @(negedge pclk);
     partner_recover[0] <= 1'b1;
     wait_state(0, S_RCVRLOCK, 2000);
     partner_recover[0] <= 1'b0;
     wait_l0(0, 20000);
     traffic(1000);
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_rate[2:0] <= GEN3;
     target_rate_changed = cycle;
     hold_l0[0] = 1'b1;
     traffic(2000);
     hold_l0[0] = 1'b0;
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_rate[2:0] <= GEN5;
     target_rate_changed = cycle;
 
     // the partner asks for the Hot Reset this time
-    @(posedge pclk);
+    @(negedge pclk);
     partner_direct[0] <= 2'b01;
     partner_recover[0] <= 1'b1;
     wait_state(0, S_HOT_RESET, 20000);
@@ -1965,7 +1967,7 @@ module brezice_tile_tb;
     wait_l0(0, 120000);
     if (polling_first[0] < 0)
       fail("link 0: Polling.Active TS1 were not counted");
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_fast_train <= 1'b1;
     hold_l0[0] = 1'b1;
     offer_symbols = 1'b1;
@@ -1977,7 +1979,7 @@ module brezice_tile_tb;
       fail("link 0: no SKP set sent at Gen1 in 10000 cycles");
     check_symbols_seen("Gen1");
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_rate[2:0] <= GEN2;
     target_rate_changed = cycle;
     wait_state(0, S_RCVRLOCK, 200);
@@ -2006,25 +2008,25 @@ module brezice_tile_tb;
     traffic(1000);
 
     hold_l0[0] = 1'b1;
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_bifurcation <= 2'd1;
     pending_expected = 1'b1;
     traffic(1500);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_bifurcation <= 2'd0;
     pending_expected = 1'b0;
     traffic(500);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_bifurcation <= 2'd1;
     pending_expected = 1'b1;
     traffic(1500);
     hold_l0[0] = 1'b0;
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_disable[0] <= 1'b1;
     wait_state(0, S_DISABLED, 20000);
     while (sts_bifurcation == 2'd0) begin
-      @(posedge pclk);
+      @(negedge pclk);
       if (link_state(0) != S_DISABLED)
         fail($sformatf("link 0: state %0d while disabled and the bifurcation pending", link_state(0)));
       if (cycle > watchdog)
@@ -2042,8 +2044,8 @@ module brezice_tile_tb;
     apply_wiring();
     restart_partner(0);
     wait_state(1, S_DETECT_ACTIVE, 20 * tick_period);
-    @(posedge pclk);
-    @(posedge pclk);
+    @(negedge pclk);
+    @(negedge pclk);
     if (link_state(1) != S_DETECT_QUIET)
       fail($sformatf("link 1: state %0d after Detect.Active found no receiver", link_state(1)));
     set_partner(1, 2, GEN5, 1'b0, STEER_IDENTITY, 2'd1);
@@ -2055,7 +2057,7 @@ module brezice_tile_tb;
     if (link_state(0) != S_DISABLED)
       fail($sformatf("link 0 left Disabled (state %0d) with cfg_disable high", link_state(0)));
     // cfg_hot_reset alone then holds link 0 in Detect.Quiet past its timeout, with the partner training
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_hot_reset[0] <= 1'b1;
     cfg_disable[0] <= 1'b0;
     wait_state(0, S_DETECT_QUIET, 200);
@@ -2077,7 +2079,7 @@ module brezice_tile_tb;
     traffic(2000);
 
     // reset in mid-traffic; the partner keeps transmitting
-    @(posedge pclk);
+    @(negedge pclk);
     prst_n <= 1'b0;
     cfg_valid <= 1'b0;
     duplicate = {3'd6, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd0, 3'd1};
@@ -2085,7 +2087,7 @@ module brezice_tile_tb;
     cfg_target_rate[2:0] <= GEN4;
     wait_cycles(40);
     prst_n <= 1'b1;
-    @(posedge pclk);
+    @(negedge pclk);
     if (ll_tx_valid == 0)
       fail("link layer offered nothing in the first cycle after reset");
     wait_cycles(3000);
@@ -2094,7 +2096,7 @@ module brezice_tile_tb;
         fail($sformatf("link %0d: state %0d with cfg_valid low after reset", k, link_state(k)));
     if (pipe_rx_elecidle == 8'hFF)
       fail("partner stopped transmitting while cfg_valid was low");
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_valid <= 1'b1;
     steer_force = duplicate;
     expect_link(0);
@@ -2117,19 +2119,19 @@ module brezice_tile_tb;
     traffic(2000);
 
     // reset in mid-traffic with the map held at cfg_steer
-    @(posedge pclk);
+    @(negedge pclk);
     prst_n <= 1'b0;
     cfg_valid <= 1'b0;
     wait_cycles(20);
     prst_n <= 1'b1;
     wait_cycles(100);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_valid <= 1'b1;
     wait_l0(0, 60000);
     traffic(2000);
 
     // reset in mid-traffic with the inputs at their reset values, then the map loaded ahead of cfg_valid
-    @(posedge pclk);
+    @(negedge pclk);
     prst_n <= 1'b0;
     cfg_valid <= 1'b0;
     cfg_steer <= STEER_IDENTITY;
@@ -2138,7 +2140,7 @@ module brezice_tile_tb;
     wait_cycles(100);
     cfg_steer <= swapped;
     wait_cycles(50);
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_valid <= 1'b1;
     wait_l0(0, 60000);
     traffic(2000);
@@ -2162,7 +2164,7 @@ module brezice_tile_tb;
     wait_l0(0, 60000);
     traffic(2000);
 
-    @(posedge pclk);
+    @(negedge pclk);
     cfg_target_width[3:0] <= 4'd8;
     pulse_retrain(0);
     wait_state(0, S_RCVRLOCK, 100);
@@ -2178,7 +2180,7 @@ module brezice_tile_tb;
     numbered = '0;
     wait_state(0, S_CFG_COMPLETE, 20000);
     while (link_state(0) != S_L0) begin
-      @(posedge pclk);
+      @(negedge pclk);
       for (int q = 0; q < 8; q++) begin
         if (!recv_ts[0][q] || !recv_ts2[0][q])
           continue;
