@@ -197,7 +197,7 @@ xcheck-tile xcheck-cluster: xcheck-%:
 # bad inputs
 # Each case must make its check fail with the named finding. A crash or a
 # missing file does not count as the expected failure.
-flow-cases: $(foreach case,pipe_pin_north unmatched_port floating_supply ir_sparse_straps \
+flow-cases: $(foreach case,pipe_pin_north tile_unstitched unmatched_port floating_supply ir_sparse_straps \
   tile_tiny_core bifurcation_no_reset eco_swap_moves_cell,$(CASES)/$(case).txt)
 
 $(STAMPS)/case_pipe_pin_north: FORCE tests/cases/pipe_pin_north.tcl scripts/check_placed.tcl $(TILE)/3_place.odb
@@ -208,6 +208,15 @@ $(CASES)/pipe_pin_north.txt: $(STAMPS)/case_pipe_pin_north
 	@DESIGN_DIR=$(TILE) CHECK_EDIT=tests/cases/pipe_pin_north.tcl $(OPENROAD) scripts/check_placed.tcl > $@.log 2>&1; \
 	  test $$? -ne 0 && grep -q '^FAIL pins' $@.log && grep '^FAIL' $@.log > $@
 	@echo "case pipe_pin_north: $$(head -1 $@)"
+
+$(STAMPS)/case_tile_unstitched: FORCE tests/cases/tile_unstitched.tcl scripts/check_placed.tcl $(TILE)/3_place.odb
+	$(call stamp,$^)
+
+$(CASES)/tile_unstitched.txt: $(STAMPS)/case_tile_unstitched
+	@mkdir -p $(@D)
+	@DESIGN_DIR=$(TILE) CHECK_EDIT=tests/cases/tile_unstitched.tcl $(OPENROAD) scripts/check_placed.tcl > $@.log 2>&1; \
+	  test $$? -ne 0 && grep -q '^FAIL chains: no lockup latch' $@.log && grep '^FAIL' $@.log > $@
+	@echo "case tile_unstitched: $$(head -1 $@)"
 
 $(STAMPS)/case_unmatched_port: FORCE tests/cases/unmatched_port.sdc scripts/check_flow.tcl $(common) $(TILE)/3_place.odb
 	$(call stamp,$^)

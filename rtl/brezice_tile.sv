@@ -324,6 +324,10 @@ module brezice_tile
     logic       ready_t2;
     logic [2:0] lane_num_t1;
     logic [2:0] lane_num_t2;
+    logic       active_t1;
+    logic       member_q;
+    logic       set_start;
+    logic       member;
     logic       eq_ack_q;
 
     always_ff @(posedge clk_group[p/2]) begin
@@ -352,18 +356,36 @@ module brezice_tile
       .lane_result      (lane_result[p])
     );
 
+    // A lane joins or leaves its link's set only where a set or block starts, so it
+    // never sends part of one. The link's own electrical idle is such a point, and a
+    // leaving lane therefore stops no later than its link.
+    always_comb begin
+      case (kind_t1)
+        TXK_ELECIDLE: set_start = 1'b1;
+        TXK_GAP:      set_start = 1'b0;
+        TXK_DATA:     set_start = !cmd_t1.gen3 || cmd_t1.block_start;
+        default:      set_start = cmd_t1.word == 3'd0;
+      endcase
+    end
+
+    assign member = set_start ? active_t1 : member_q;
+
     // The link's command is copied per lane, and a lane outside the link's set idles.
     // The ready bit travels along because idle data slots that the link layer does not
     // fill are sent as idle words whatever ll_tx_valid says.
     always_ff @(posedge clk_group[p/2]) begin
       if (rst) begin
+        active_t1 <= 1'b0;
+        member_q <= 1'b0;
         kind_t1 <= TXK_ELECIDLE;
         kind_t2 <= TXK_ELECIDLE;
         ready_t1 <= 1'b0;
         ready_t2 <= 1'b0;
       end else begin
-        kind_t1 <= lane_ctrl[p].active ? tx_cmd[lane_ctrl[p].link].kind : TXK_ELECIDLE;
-        kind_t2 <= kind_t1;
+        active_t1 <= lane_ctrl[p].active;
+        member_q <= member;
+        kind_t1 <= tx_cmd[lane_ctrl[p].link].kind;
+        kind_t2 <= member ? kind_t1 : TXK_ELECIDLE;
         ready_t1 <= ll_tx_ready[lane_ctrl[p].link];
         ready_t2 <= ready_t1;
       end

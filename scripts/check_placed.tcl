@@ -332,7 +332,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $lockups] == 0} {
-  puts "SKIP chains: not stitched"
+  fail chains "no lockup latch, so no chain is stitched"
 } else {
   set lengths {}
   set visited 0

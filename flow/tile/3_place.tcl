@@ -44,11 +44,7 @@ foreach region [$block getRegions] {
 }
 
 # scan chains
-if {[file exists flow/scan_stitch.tcl]} {
-  source flow/scan_stitch.tcl
-} else {
-  puts "scan stitch: flow/scan_stitch.tcl is not there yet, chains stay open"
-}
+source flow/scan_stitch.tcl
 
 # repair
 estimate_parasitics -placement
