@@ -528,6 +528,15 @@ module brezice_tile_tb;
   int        tx_idle_age [8];
   logic [1:0] bifurcation_seen = 2'd0;
 
+  // set and block framing per lane
+  logic        tx_idle [8];
+  int          tx_idle_entries [8];
+  int          tx_idle_exits [8];
+  int          set_position [8];
+  int          set_length [8];
+  logic [31:0] set_first_word [8];
+  logic [1:0]  set_first_sync [8];
+
   // measurement window
   logic      measuring = 1'b0;
   longint    window_start = 0;
@@ -1027,7 +1036,8 @@ module brezice_tile_tb;
         for (int i = 0; i < w; i++) begin
           lane = position_lane(k, i);
           in_width = state == S_L0 && position_in_width(k, i);
-          if (pipe_tx_elecidle[lane] == in_width)
+          // a set in flight on entry to Detect.Quiet is sent whole, and electrical idle follows its last word
+          if (pipe_tx_elecidle[lane] == in_width && !(state == S_DETECT_QUIET && set_position[lane] > 0))
             fail($sformatf("link %0d: lane %0d pipe_tx_elecidle %0b in state %0d", k, lane, pipe_tx_elecidle[lane],
                            state));
           if (state == S_DETECT_QUIET && state_age[k] > QUIET_RATE_CYCLES && map_age > QUIET_RATE_CYCLES
@@ -1117,6 +1127,105 @@ module brezice_tile_tb;
       tx_idle_age[p] = pipe_tx_elecidle[p] ? tx_idle_age[p] + 1 : 0;
     end
     rate_seen = pipe_rate;
+  endtask
+
+  function automatic logic set_starts(input logic [2:0] rate, input logic [31:0] word, input logic [1:0] sync);
+    if (rate >= GEN3)
+      return sync inside {SYNC_DATA, SYNC_OS};
+    return sync[0] && word[7:0] == COM;
+  endfunction
+
+  function automatic string word_text(input logic [31:0] word, input logic [1:0] sync);
+    return $sformatf("%08h/%02b", word, sync);
+  endfunction
+
+  // a gen1/2 SKP set or EIOS has four symbols, a TS sixteen
+  function automatic int gen12_set_words(input logic [31:0] word, input logic [1:0] sync);
+    return sync[1] && word[15:8] inside {SKP, IDL} ? 2 : 8;
+  endfunction
+
+  // state in which the word now on lane p was chosen, five cycles back, or -1 outside every link
+  function automatic int word_state(input int p, input longint stamp);
+    for (int k = 0; k < links_used(); k++)
+      for (int i = 0; i < force_width(); i++)
+        if (position_lane(k, i) == p)
+          return state_seen[k][int'((stamp + 3) % 8)];
+    return -1;
+  endfunction
+
+  // whole sets and blocks on every lane
+  // Only valid words are counted, so pacing gaps fall inside a block. A position of -1 marks a lane
+  // that is out of step after a failure, and the next set or block start brings it back.
+  task automatic check_tx_framing(input longint stamp);
+    logic [2:0]  rate;
+    logic [31:0] word;
+    logic [1:0]  sync;
+    logic        start;
+    logic        data_word;
+    for (int p = 0; p < 8; p++) begin
+      rate = pipe_rate[3*p +: 3];
+      word = pipe_tx_data[32*p +: 32];
+      sync = pipe_tx_sync[2*p +: 2];
+
+      // into electrical idle
+      if (pipe_tx_elecidle[p]) begin
+        if (!tx_idle[p]) begin
+          tx_idle_entries[p]++;
+          if (set_position[p] > 0)
+            fail($sformatf("lane %0d: electrical idle after %0d of %0d words of the set or block that began with %s",
+                           p, set_position[p], set_length[p], word_text(set_first_word[p], set_first_sync[p])));
+        end
+        tx_idle[p] = 1'b1;
+        set_position[p] = 0;
+        continue;
+      end
+      if (!pipe_tx_valid[p])
+        continue;
+      start = set_starts(rate, word, sync);
+
+      // out of electrical idle
+      // At gen1/2 a lane may also join with a data word. On the wire it looks like a later word of a
+      // TS, so the state that chose it decides.
+      if (tx_idle[p]) begin
+        tx_idle_exits[p]++;
+        tx_idle[p] = 1'b0;
+        data_word = rate <= GEN2 && word_state(p, stamp) inside {S_CFG_IDLE, S_L0, S_RECOVERY_IDLE};
+        if (!start && !data_word) begin
+          fail($sformatf("lane %0d: left electrical idle with %s at rate %0d, not the first word of a set or block", p,
+                         word_text(word, sync), rate));
+          set_position[p] = -1;
+          continue;
+        end
+      end
+
+      if (start) begin
+        if (set_position[p] > 0)
+          fail($sformatf("lane %0d: %s after %0d of %0d words of the set or block that began with %s", p,
+                         word_text(word, sync), set_position[p], set_length[p],
+                         word_text(set_first_word[p], set_first_sync[p])));
+        set_position[p] = 1;
+        set_length[p] = rate >= GEN3 ? 4 : gen12_set_words(word, sync);
+        set_first_word[p] = word;
+        set_first_sync[p] = sync;
+      end else if (set_position[p] > 0) begin
+        set_position[p]++;
+      end else if (set_position[p] == 0 && rate >= GEN3) begin
+        fail($sformatf("lane %0d: %s at rate %0d without a block header, outside any block", p, word_text(word, sync),
+                       rate));
+        set_position[p] = -1;
+      end
+      if (set_position[p] == set_length[p])
+        set_position[p] = 0;
+    end
+  endtask
+
+  // reset cuts sets, so framing starts again from electrical idle
+  task automatic clear_tx_framing();
+    for (int p = 0; p < 8; p++) begin
+      tx_idle[p] = 1'b1;
+      set_position[p] = 0;
+      set_length[p] = 0;
+    end
   endtask
 
   // transmit pacing outside electrical idle
@@ -1319,6 +1428,7 @@ module brezice_tile_tb;
       check_unloaded_pending();
       check_rate_changes(1'b1);
       check_pacing();
+      check_tx_framing(stamp);
       for (int k = 0; k < 4; k++)
         if (link_up_q[k] && !ll_link_up[k])
           clear_link_queues(k);
@@ -1334,6 +1444,7 @@ module brezice_tile_tb;
       count_window();
     end else if (reset_done) begin
       check_rate_changes(1'b0);
+      clear_tx_framing();
       if (reset_age <= 8)
         check_partner_reports(stamp, 1'b1);
       record_pipe_rx(stamp);
@@ -1554,6 +1665,49 @@ module brezice_tile_tb;
     cfg_retrain[k] <= 1'b1;
     @(negedge pclk);
     cfg_retrain[k] <= 1'b0;
+  endtask
+
+  // retrain through Configuration to a new target width, back to L0 at the width the wiring gives
+  task automatic retrain_width(input int k, input int width);
+    @(negedge pclk);
+    cfg_target_width[4*k +: 4] <= 4'(width);
+    pulse_retrain(k);
+    wait_state(k, S_RCVRLOCK, 100);
+    expect_link(k);
+    wait_state(k, S_LW_START, 20000);
+    wait_l0(k, 20000);
+    if (trained_width(k) != expect_width[k])
+      fail($sformatf("link %0d: back in L0 at width %0d after a retrain to target width %0d, expected %0d", k,
+                     trained_width(k), width, expect_width[k]));
+  endtask
+
+  // x8 to x4 and back, with traffic at each width
+  // Positions 4 to 7 leave the link and rejoin it on every trip, so each of their lanes must have
+  // entered and left electrical idle once per trip.
+  task automatic width_round_trips(input int k, input int trips, input int cycles);
+    int entries [8];
+    int exits [8];
+    int lane;
+    for (int p = 0; p < 8; p++) begin
+      entries[p] = tx_idle_entries[p];
+      exits[p] = tx_idle_exits[p];
+    end
+    for (int trip = 0; trip < trips; trip++) begin
+      retrain_width(k, 4);
+      hold_l0[k] = 1'b1;
+      traffic(cycles);
+      hold_l0[k] = 1'b0;
+      retrain_width(k, 8);
+      hold_l0[k] = 1'b1;
+      traffic(cycles);
+      hold_l0[k] = 1'b0;
+    end
+    for (int i = 4; i < 8; i++) begin
+      lane = position_lane(k, i);
+      if (tx_idle_entries[lane] - entries[lane] < trips || tx_idle_exits[lane] - exits[lane] < trips)
+        fail($sformatf("lane %0d: entered electrical idle %0d times and left it %0d times in %0d width round trips",
+                       lane, tx_idle_entries[lane] - entries[lane], tx_idle_exits[lane] - exits[lane], trips));
+    end
   endtask
 
   task automatic power_up(input int config_delay);
@@ -1860,6 +2014,7 @@ module brezice_tile_tb;
       fail("link 0: up-configure did not pass Config.Linkwidth.Start");
     wait_l0(0, 20000);
     traffic(2000);
+    width_round_trips(0, 3, 1000);
 
     @(negedge pclk);
     cfg_target_width[3:0] <= 4'd2;
@@ -1978,6 +2133,7 @@ module brezice_tile_tb;
     if (skp_sets[0] < 1)
       fail("link 0: no SKP set sent at Gen1 in 10000 cycles");
     check_symbols_seen("Gen1");
+    width_round_trips(0, 3, 1000);
 
     @(negedge pclk);
     cfg_target_rate[2:0] <= GEN2;
@@ -2361,8 +2517,11 @@ module brezice_tile_tb;
       expect_rate[k] = GEN1;
       partner_seen[k] = '0;
     end
+    clear_tx_framing();
     for (int s = 0; s < 8; s++) begin
       tx_idle_age[s] = 0;
+      tx_idle_entries[s] = 0;
+      tx_idle_exits[s] = 0;
       for (int i = 0; i < 8; i++)
         rx_seen_valid[s][i] = 1'b0;
       accepted[s] = 0;
