@@ -626,6 +626,9 @@ as plain input pins.
 Known weaknesses
 ----------------
 
+* At Gen3 and above the far end must use this design's own ordered-set
+  layout and equalization handshake, which differ from PCIe Base (interface
+  specification, section Ordered sets).
 * The flat ``pclk`` skew meets its 100 ps limit with 13.7 ps to spare
   (86.3 ps), and only after the flavour balance of both routed trees. A tile
   tree a few picoseconds wider, or a trunk routed less evenly, takes most of

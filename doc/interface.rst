@@ -77,7 +77,8 @@ port                         dir   function
 At Gen3 and above a lane carries 130-bit blocks as four words. The first word
 has sync header 10 (data block) or 01 (ordered-set block) in ``sync[1:0]``.
 At Gen1 and Gen2 a valid word carries two symbols in bits 15:0, bits 31:16
-are zero, and ``sync[n]`` is the K flag of symbol ``n``.
+are zero, and ``sync[n]`` is the K flag of symbol ``n``. A received set may
+begin in either symbol of a word.
 
 The tile paces ``pipe_tx_valid`` per link from a frame counter that runs
 while the link's lanes are out of electrical idle:
@@ -138,7 +139,8 @@ is high is a data slot of link ``k``. In a data slot the word on each of the
 link's slots is accepted when its ``ll_tx_valid`` is high. When it is low, an
 idle word (00000000h, scrambled like data) is sent in its place. Every
 accepted word leaves on ``pipe_tx_*`` exactly once, in order, four cycles
-after it was accepted. At Gen1/2 bits 31:16 of ``ll_tx_data`` are ignored.
+after it was accepted. A word on a slot at or above the link's trained width
+is ignored. At Gen1/2 bits 31:16 of ``ll_tx_data`` are ignored.
 
 The lanes also send idle words while ``ll_tx_ready`` is low. They do so in
 Config.Idle and Recovery.Idle, and as L0 is entered or left, as described
@@ -155,9 +157,10 @@ cycle is valid and no set is being sent, it carries an idle word. At Gen3+
 idle words then complete the open block, and the tile ends the data stream
 with an EDS token (1Fh, 80h, 90h, 00h) as the last word of that block on
 every lane of the link. When no block is open, one idle block is sent with
-EDS as its last word. The first ordered set follows. The token is scrambled
-like data. A stream that the link layer has already ended for an acknowledged
-SKP set gets no second EDS. Config.Idle and Recovery.Idle end their idle
+EDS as its last word. This is also the case when the idle word of that cycle
+ends a block. The first ordered set follows. The token is scrambled like data.
+A stream that the link layer has already ended for an acknowledged SKP set
+gets no second EDS. Config.Idle and Recovery.Idle end their idle
 data in the same way when they leave for Hot Reset or Disabled.
 
 Ordered-set handshake. The tile sends a SKP ordered set only when the link
@@ -204,16 +207,21 @@ port                           dir   function
 ``cfg_retrain[3:0]``           in    per link: one-cycle pulse, retrain from L0
 ``timeout_tick``               in    one-cycle pulse from the cluster's prescaler
 ``sts_ltssm_state[19:0]``      out   per link: state code, table below
-``sts_link_width[15:0]``       out   per link: 0 while not configured, else 1, 2, 4 or 8
+``sts_link_width[15:0]``       out   per link: 0 in Detect and Polling (from the second
+                                     cycle of Detect.Quiet) and after a bifurcation or
+                                     steering change, else the width chosen at the last
+                                     Config.Linkwidth.Accept (1, 2, 4 or 8)
 ``sts_link_rate[11:0]``        out   per link: rate code in use
 ``sts_reversed[3:0]``          out   per link: lane reversal in use
-``sts_bifurcation[1:0]``       out   bifurcation in force
+``sts_bifurcation[1:0]``       out   bifurcation in force, as written, so 3 reads 3
 ``sts_cfg_pending``            out   a bifurcation or steering value waits to be applied
 ``evt_link_up[3:0]``           out   one-cycle pulse on entry to L0 while the link is not
-                                     up. The link is up from this pulse to its next
-                                     ``evt_link_down``
+                                     up, in the first cycle in which ``sts_ltssm_state``
+                                     shows the state. The link is up from this pulse to its
+                                     next ``evt_link_down``
 ``evt_link_down[3:0]``         out   one-cycle pulse on entry to Detect.Quiet, Hot Reset or
-                                     Disabled while the link is up
+                                     Disabled while the link is up, in the first cycle in
+                                     which ``sts_ltssm_state`` shows the state
 ============================== ===== =========================================================
 
 Cluster ports
@@ -276,12 +284,13 @@ address        register                  access contents
 00Ch           IRQ_STATUS                RO     bit t: tile t has an enabled event pending
 100h + 80h t   TILE_CFG                  RW     1:0 bifurcation, reset 0
 104h + 80h t   TILE_STEER                RW     23:0 steering, reset FAC688h (identity)
-108h + 80h t   TILE_STS                  RO     1:0 bifurcation in force, 4 pending, 8 cfg_valid
+108h + 80h t   TILE_STS                  RO     1:0 bifurcation in force (as written, so 3 reads
+                                                3), 4 pending, 8 cfg_valid
 140h + 80h t   LINK_CTRL, link 0         RW     2:0 target rate (reset 4), 7:4 target width
   + 10h k      (link k)                         (reset 8), 8 hot_reset, 9 disable, 16 retrain
                                                 (write 1 to pulse, reads 0)
 144h + 80h t   LINK_STS                  RO     4:0 state, 11:8 width, 14:12 rate, 15 reversed,
-  + 10h k                                       16 link up
+  + 10h k                                       16 link up (``ll_link_up``, in L0)
 148h + 80h t   LINK_EVT                  W1C    0 link up, 1 link down
   + 10h k
 14Ch + 80h t   LINK_EVT_EN               RW     0 link up, 1 link down, reset 0
@@ -307,7 +316,12 @@ written. Each transfer that carries one or more writes of 1 to
 LINK_CTRL.retrain gives one ``cfg_retrain`` pulse. ``timeout_tick`` pulses
 once every PRESCALE + 1 ``pclk`` cycles. A PRESCALE value that differs from
 the one in force restarts the count when it arrives, and the next tick
-follows PRESCALE + 1 cycles later.
+follows PRESCALE + 1 cycles later. Links are specified to train with
+PRESCALE 191 or more, because Config.Idle and Recovery.Idle can time out one
+tick period after entry when their first tick comes at once, and at Gen1
+they need up to 192 cycles: 128 for 16 idle words and up to one 64-cycle TS
+more for a far end one set behind. Lower values only serve to test the
+timeouts.
 
 Events. An ``evt_link_up`` or ``evt_link_down`` pulse sets its LINK_EVT bit.
 A write of 1 clears a bit. An event that arrives in the same cycle as the
@@ -325,13 +339,13 @@ quiescent in Detect.Quiet once its rate is back at Gen1, and in Disabled once
 its EIOS has been sent and the receivers of its lanes are in electrical idle.
 In both states its lanes must also have been in electrical idle for eight
 cycles, counted at the LTSSM's transmit command, four cycles ahead of
-``pipe_tx_elecidle``. A value is therefore applied at least six cycles after
-``pipe_tx_elecidle`` has risen on the lanes of such a link, and no lane
-changes its rate or its link while the last words of its link are still
-leaving. A link that the bifurcation in force does not use stays in
-Detect.Quiet. While a value is pending, the old one stays in force,
-``sts_cfg_pending`` is high, and links in Detect.Quiet stay there. A value
-written back to the one in force clears the pending state.
+``pipe_tx_elecidle``, after the last word of every lane. A value is therefore
+applied at least six cycles after ``pipe_tx_elecidle`` has risen on the lanes
+of such a link, and no lane changes its rate or its link while the last words
+of its link are still leaving. A link that the bifurcation in force does not
+use stays in Detect.Quiet. While a value is pending, the old one stays in
+force, ``sts_cfg_pending`` is high, and links in Detect.Quiet stay there. A
+value written back to the one in force clears the pending state.
 
 The tile compares its registered inputs with the value in force in every
 cycle. ``sts_cfg_pending`` is high in cycle *n* + 2 when ``cfg_bifurcation``
@@ -387,6 +401,9 @@ Ordered sets
 
 At Gen3+ an ordered set is one block of 16 symbols with sync header 01. At
 Gen1/2 it starts with COM (K28.5, BCh) and its symbols are sent two to a word.
+At Gen3 and above these sets, and the equalization handshake, are this
+design's own and differ from PCIe Base (TS symbols 6 to 9, EIEOS at 16 and
+32 GT/s, SKP symbols 13 to 15), so the far end must use this layout.
 
 ========= =========================================== =============================================
 set       Gen3+ symbols                               Gen1/2 symbols
@@ -414,8 +431,9 @@ polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. For each data bit, taken
 from symbol 0 to symbol 3 and from bit 0 to bit 7 of each symbol, the bit is
 XORed with LFSR bit 22, and the LFSR then shifts left by one with 210125h
 XORed in when bit 22 was 1. The LFSR is loaded with the seed of its logical
-lane number after every EIEOS and SDS block. Ordered-set blocks are not
-scrambled and do not advance it.
+lane number after every EIEOS and SDS block that is sent, and when the first
+word of an EIEOS or SDS block arrives. Ordered-set blocks are not scrambled
+and do not advance it.
 
 ========== ========= ========= ========= ========= ========= ========= ========= =========
 lane       0         1         2         3         4         5         6         7
@@ -434,12 +452,13 @@ Per-lane receive results
 Each lane captures the link, lane, rate and control fields of every TS1 and
 TS2 it receives, and counts how many TS of one type with equal fields have
 arrived in a row, up to 8. A lane *holds* a TS when its last eight were equal.
-Any other ordered set, except SKP, EIEOS and SDS, a TS that breaks off, a
-data block at Gen3+ and a Gen3+ word that belongs to no block restart the
-count. A lane *receives idle* after eight data words of 0 in a row (after
-descrambling). A cycle in which ``pipe_rx_elecidle`` is high restarts both
-counts, in order with the words received around it, because the lane has lost
-symbol lock. Lanes that the link does not use are ignored.
+Any other ordered set, except SKP, EIEOS and SDS, a TS that breaks off, a data
+block at Gen3+ and a Gen3+ word that belongs to no block restart the count. A
+received SKP set may carry one to five SKP symbols. A lane *receives idle*
+after eight data words of 0 in a row (after descrambling). A cycle in which
+``pipe_rx_elecidle`` is high restarts both counts, in order with the words
+received around it, because the lane has lost symbol lock. Lanes that the link
+does not use are ignored.
 
 States
 ~~~~~~
@@ -449,7 +468,12 @@ entry to the state. "Sent" counts the whole ordered sets on the link that
 began in the state. Lane results reach the LTSSM through registers, so every
 state except the one-cycle states Detect.Active and Config.Linkwidth.Accept
 acts on them from its eighth cycle on, and again from the eighth cycle after
-a reversal of the numbering.
+a reversal of the numbering. ``sts_reversed`` changes two cycles after the
+reversal, so the state changes at the earliest seven cycles after it. States
+other than Config.Linkwidth.Start and Accept also act on a hold that began
+before their entry. At Gen1/2 a lane therefore still holds the TS2 of the
+last Configuration or Recovery when L0 is left, and the far end must enter
+Recovery before 16 TS2 have been sent.
 
 A set begins in the state from which its first word was chosen. The tile
 chooses each word one cycle before the command that carries it, and the
@@ -494,8 +518,8 @@ code state                   behaviour
                              0 to W-1 (normal), or w-1 down to w-W (reversed), are all
                              in the set and hold a TS1 with link k. Normal order is taken
                              when both fit. The set becomes these W lanes, and the others
-                             go to electrical idle. Config.Lanenum.Wait, or Detect.Quiet
-                             when no W fits.
+                             go to electrical idle after the set in flight.
+                             Config.Lanenum.Wait, or Detect.Quiet when no W fits.
 6    Config.Lanenum.Wait     Send TS1 (link k, lane number). When every lane holds a TS1
                              with link k: if all lane numbers match, Config.Complete; if
                              all match the opposite order and the link has the full
@@ -513,10 +537,11 @@ code state                   behaviour
                              every lane holds a TS1 or TS2 with link k and its lane
                              number: Recovery.RcvrCfg. 24 ticks: Detect.Quiet.
 11   Recovery.RcvrCfg        Send TS2. When 16 are sent and every lane holds a TS2: to
-                             Recovery.Speed if both sides set the speed-change bit, to
-                             Config.Linkwidth.Start if the target width differs from the
-                             one in force at the link's last Config.Linkwidth.Accept,
-                             else Recovery.Idle. 48 ticks: Detect.Quiet.
+                             Recovery.Speed if both sides set the speed-change bit (the
+                             far end on every lane's held TS2), to Config.Linkwidth.Start
+                             if the target width differs from the one in force at the
+                             link's last Config.Linkwidth.Accept, else Recovery.Idle.
+                             48 ticks: Detect.Quiet.
 12   Recovery.Speed          Send one EIOS, then electrical idle for 1024 cycles. Change
                              the rate to the highest that both sides advertised. Then
                              Recovery.Equalization at Gen3+ if this rate has not been
@@ -534,22 +559,28 @@ code state                   behaviour
                              Recovery.Idle when every lane holds a TS1 with the Hot
                              Reset bit.
 16   Disabled                Send 16 TS1 with the Disable Link bit, one EIOS, then
-                             electrical idle. Leave for Detect.Quiet when ``cfg_disable``
-                             is low. Also entered from Config.Linkwidth.Start when
-                             ``cfg_disable`` is high, and from Config.Linkwidth.Start,
-                             Config.Lanenum.Wait, Config.Complete, Config.Idle,
-                             Recovery.RcvrLock, Recovery.RcvrCfg and Recovery.Idle when
-                             every lane holds a TS1 with the Disable Link bit.
+                             electrical idle. Leave for Detect.Quiet once the EIOS has
+                             been sent and ``cfg_disable`` is low. Also entered from
+                             Config.Linkwidth.Start when ``cfg_disable`` is high, and
+                             from Config.Linkwidth.Start, Config.Lanenum.Wait,
+                             Config.Complete, Config.Idle, Recovery.RcvrLock,
+                             Recovery.RcvrCfg and Recovery.Idle when every lane holds a
+                             TS1 with the Disable Link bit.
 ==== ======================= ============================================================
 
 A speed change is wanted in L0 when the target rate is above the rate in use
-and the partner advertised a higher rate in its last TS. The tile starts every
-link at Gen1 and changes to the highest common rate in one step. If the
-partner does not set the speed-change bit in Recovery.RcvrCfg, no change is
-wanted again until the link has passed Detect.Quiet or a retrain is directed
-in L0. A retrain with a new target width runs Recovery and then
+and the partner advertised a higher rate in its last TS. Once wanted in L0 or
+Recovery.RcvrLock, a change stays wanted until Recovery.RcvrCfg is left or
+Detect.Quiet is entered. The tile starts every link at Gen1 and changes to the
+highest common rate in one step. If the partner does not set the speed-change bit in Recovery.RcvrCfg,
+no change is wanted again until the link has passed Detect.Quiet or a retrain
+is directed in L0. A retrain with a new target width runs Recovery and then
 Configuration, which up-configures or downgrades the link. ``cfg_retrain``
 outside L0 is ignored.
 
 In L0 a link's lanes carry data, idle words and SKP ordered sets. Lanes
-outside the link's width are in electrical idle.
+outside the link's width are in electrical idle. A lane that leaves a link's
+set finishes the ordered set or Gen3+ block in flight, so its last word is
+never later than the link's own, and then goes to electrical idle. A lane
+that joins a set starts with the first word of an ordered set or Gen3+ data
+block, or with a Gen1/2 data word, and stays in electrical idle until then.

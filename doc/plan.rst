@@ -139,10 +139,11 @@ cycle *t* + 4.
 stage work
 ===== ====================================================================
 T1    ``ll_tx_*`` input register per slot. Per physical lane, the command
-      and ``ll_tx_ready`` of the lane's link are copied. A lane outside the
-      link's set is given electrical idle.
+      and ``ll_tx_ready`` of the lane's link are copied, with the lane's
+      ``active`` bit.
 T2    crossbar select per physical lane, registered. The lane's command and
-      ready bit are registered once more to stay beside its word.
+      ready bit are registered once more to stay beside its word. A lane
+      outside the link's set is given electrical idle.
 T3    ``lane_tx`` forms the word: ordered-set word, data, idle word, EDS
       token or gap
 T4    scrambled word in the PIPE transmit register. ``pipe_tx_valid`` is
@@ -175,6 +176,13 @@ take several cycles to show in the summary. An LTSSM therefore ignores lane
 results at the start of each state, for the time given in the interface
 specification under States. The crossbar selects and ``lane_ctrl`` are
 registered and change only while the link concerned is outside L0.
+
+A lane takes up or drops its link's command only at the first word of an
+ordered set or Gen3+ block, at a Gen1/2 data word or at electrical idle. The
+membership bit that T1 keeps per lane follows ``active`` at those words and
+holds between them, so a lane that joins starts with a whole set and a lane
+that leaves finishes the set in flight. A leaving lane follows its own link's
+command until then, so its last word is never later than the link's.
 
 An LTSSM changes its rate only after its command has been electrical idle for
 eight cycles, when the words before the idle have left T1 to T4. It counts as

@@ -95,9 +95,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make handoff`, `handoff-check`, `handoff-cases` | the hand-off folders `build/handoff/brezice_tile` and `build/handoff/brezice_cluster` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode) and the check that reads them back (`flow/handoff.mk`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check, the tile's sign-off beside the cluster's build; each step prints the time it ended, and the target fails unless sign-off passes |
 
-Open items stand in `signoff/pending`, each with its figure and run. Since
-`tile_signoff_9`, `cluster_signoff_7` and the flat timing of
-`cluster_route_6` none is left.
+Open items stand in `signoff/pending`, each with its figure and run:
+`brezice_tile:gatesim` and `brezice_cluster:levels`.
 
 The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
 the first full pass called for no further RTL change: the cluster's scan hops
@@ -201,8 +200,8 @@ the plan's tile outline section).
   falls two cycles after `cfg_valid` rises, in gate-level simulation, in 6
   of 12 runs from every start; the RTL and the synthesized netlist pass,
   and equivalence proves the final netlist equal to the synthesized one
-  (`release_1`). The cause was not found, and release 1.0 is therefore not
-  signed off.
+  (`release_1`). Its suspected cause stands in the `brezice_tile:gatesim`
+  row of `signoff/pending`, and release 1.0 is therefore not signed off.
 
 ## Documents
 
