@@ -94,9 +94,9 @@ benches' plusargs (``+test=NAME``).
        is built for the window.
      - early sign-off of the constraints at both levels in CI, placed timing
        in capture mode, sign-off timing in capture
-     - closed: sign-off capture setup is met after routing, +79.2 ps in
-       the tile (``tile_signoff_10``) and +292.5 ps in the cluster, whose
-       worst capture path is ``scan_en`` to a tile (``cluster_signoff_8``)
+     - closed: sign-off capture setup is met after routing, +70.0 ps in
+       the tile (``tile_signoff_11``) and +267.9 ps in the cluster, whose
+       worst capture path is ``scan_en`` to a tile (``cluster_signoff_9``)
    * - R8
      - An x8 link in L0 and a write of 2 x4. The selects of slots 4 to 7
        change and LTSSM 1 starts Detect on lanes under link 0.
@@ -114,9 +114,9 @@ benches' plusargs (``+test=NAME``).
      - Each bump feeds M9 at each strap under its 20 um pad. The limit is
        split 0.4% tile and 2.0% cluster, confirmed by an early IR run.
      - early IR run with a uniform current map, sign-off IR at both levels
-     - closed: sign-off IR reads VSS 0.320% in the tile
-       (``tile_signoff_10``) and VSS 1.36% in the cluster
-       (``cluster_signoff_8``); the sum at 1.25 times the workload is 2.10%
+     - closed: sign-off IR reads VSS 0.364% in the tile
+       (``tile_signoff_11``) and VSS 1.35% in the cluster
+       (``cluster_signoff_9``); the sum at 1.25 times the workload is 2.14%
        against 3%
    * - R10
      - The trunk from the ``pclk`` port to tile 0 is about 530 um, 264 to
@@ -126,9 +126,9 @@ benches' plusargs (``+test=NAME``).
      - Tile tree 290 ps and trunk 300 ps, 590 ps against 595 ps.
      - own insertion script on the tile's first clock tree and on the cluster
        trunk
-     - closed: the routed tile reads 309.9 ps (``tile_signoff_10``), and
-       the flat insertion from the cluster root is 569.8 ps against 595 ps
-       (flat timing of ``cluster_route_7``)
+     - closed: the routed tile reads 308.7 ps (``tile_signoff_11``), and
+       the flat insertion from the cluster root is 559.2 ps against 595 ps
+       (flat timing of ``cluster_route_8``)
    * - R11
      - 70 ps in the tile and 15 ps on the trunk leave out the derates on
        the 180 ps of trunk that tiles 0 and 7 do not share, giving 103 to
@@ -137,10 +137,11 @@ benches' plusargs (``+test=NAME``).
      - Tile 60 ps with derates and trunk arrivals within 10 ps, 88 ps
        against 100 ps.
      - own skew script with derates, tile and cluster
-     - closed: the routed tile reads 56.8 ps (``tile_signoff_10``), and the
-       flat skew across the cluster 86.3 ps against 100 ps (flat timing of
-       ``cluster_route_7``), after the flavour balance of both routed trees;
-       it was 114.8 ps in ``cluster_route_5``
+     - closed: the routed tile reads 62.1 ps alone and 56.6 ps in the
+       cluster (``tile_signoff_11``), and the flat skew across the cluster
+       93.5 ps against 100 ps (flat timing of ``cluster_route_8``), after the
+       flavour balance of both routed trees; it was 114.8 ps in
+       ``cluster_route_5``
    * - R12
      - An outline set at 57% on the synthesized netlist places at 63% after
        the ``SDFH`` swap and routes at 68 to 80%.
@@ -148,8 +149,8 @@ benches' plusargs (``+test=NAME``).
      - The trial outline counts every flop as ``SDFHx1`` and adds 15%. The
        outline is fixed from the first routed pass.
      - own utilization script on the routed tile
-     - closed: 56.58% routed in the fixed 144.18 x 72.09 um outline
-       (``tile_signoff_10``)
+     - closed: 56.29% routed in the fixed 144.18 x 72.09 um outline
+       (``tile_signoff_11``)
    * - R13
      - R1 to R5 give 4 or 6 cycles of latency, depending on the edges
        counted.
@@ -165,8 +166,8 @@ benches' plusargs (``+test=NAME``).
      - minor
      - The clocks and test ports are listed as exceptions.
      - sign-off structure check
-     - closed, the check passes at both levels (``tile_signoff_10``,
-       ``cluster_signoff_8``)
+     - closed, the check passes at both levels (``tile_signoff_11``,
+       ``cluster_signoff_9``)
    * - R15
      - ``tclk0`` to ``tclk3`` as unrelated clocks make every path between
        phase groups an unlisted crossing.
@@ -174,7 +175,7 @@ benches' plusargs (``+test=NAME``).
      - The test clocks are related clocks of fixed phase.
      - sign-off crossing check in shift and capture
      - closed, the check passes at both levels with the test clocks
-       declared related (``tile_signoff_10``, ``cluster_signoff_8``)
+       declared related (``tile_signoff_11``, ``cluster_signoff_9``)
    * - R16
      - Stitching by location can hang a synchronizer's first stage on
        another flop.
@@ -183,7 +184,7 @@ benches' plusargs (``+test=NAME``).
        first stage.
      - sign-off crossing check after layout
      - closed for function: the crossing check passes on the routed
-       netlists of both levels (``tile_signoff_10``, ``cluster_signoff_8``)
+       netlists of both levels (``tile_signoff_11``, ``cluster_signoff_9``)
        with ``scan_en`` at 0. The stage order within a chain is kept by the
        stitching script and is not checked by a tool.
    * - R17

@@ -13,10 +13,12 @@ its sign-off run ``cluster_signoff_7`` and the tile of run
 ``tile_signoff_9``, all built at commit 6a078ab. Figures that were measured
 on those databases for these notes say how they were measured. Both levels
 end SIGNOFF PASS on those files. The build of record, made by ``make signoff``
-from an empty build folder (run ``make_signoff_1``), has the same tile and a
-cluster routed anew from its tree repair on, whose flat figures differ by a
-few picoseconds: ``pclk`` insertion 568.8 ps and skew 84.6 ps
-(``cluster_route_7``). *Brezice-LTSSM results* gives its figures.
+from an empty build folder at commit ce06847 (run ``make_signoff_2``), has a
+tile whose lanes join and leave a link's set only at the start of an ordered
+set or block, and a cluster built anew around it. Its ports and outline are
+unchanged, and its flat figures are ``pclk`` insertion 559.2 ps and skew
+93.5 ps (``cluster_route_8``). The pin arrivals and port slacks below were not
+measured again on it. *Brezice-LTSSM results* gives its figures.
 
 Outline
 -------
@@ -642,10 +644,10 @@ Known weaknesses
 * The flow repeats exactly only on one machine kind. A block rebuilt on
   another machine needs its whole sign-off again, and its insertion delay,
   pin arrivals and port slacks will differ from these figures.
-* The tile's gate-level simulation of the final netlist fails one bench
-  check of ``sts_cfg_pending`` after the first configuration load, while
-  the RTL and the synthesized netlist pass (run ``release_1``), so release
-  1.0 is not signed off.
+* No release run (the release bars of sign-off) has been made on the build
+  of record. Release 1.0 failed the tile's gate-level simulation of the final
+  netlist (run ``release_1``), most likely a race in the testbench, which
+  the build of record's sign-off no longer shows.
 * A repair on a routed database costs a full detailed route (1 h 29 min for
   the cluster with 12 threads in ``cluster_route_6``), so an ECO to the block
   is slow.

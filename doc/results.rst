@@ -2,13 +2,12 @@ Brezice-LTSSM results
 =====================
 
 These are the results of the build of record, made by ``make signoff`` from
-an empty build folder at commit 0531f7e (run ``make_signoff_1``). The tile's
-sign-off run is ``tile_signoff_10``, the cluster's routed build
-``cluster_route_7`` and its sign-off run ``cluster_signoff_8``. The release
-runs ``tile_release_1`` and ``cluster_release_1`` judged the same files at
-commit a6011b2 with the release bars, and end SIGNOFF FAIL on one check of
-the tile bench in gate-level simulation (runs ``release_1``). Every figure is taken as the specification asks: setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates
-early and late and extracted parasitics.
+an empty build folder at commit ce06847 (run ``make_signoff_2``). The tile's
+sign-off run is ``tile_signoff_11``, the cluster's routed build
+``cluster_route_8`` and its sign-off run ``cluster_signoff_9``. No release
+run has been made on this build. Every figure is taken as the specification
+asks: setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates early and
+late and extracted parasitics.
 
 Timing
 ------
@@ -22,44 +21,44 @@ the tile's paths are timed with the cluster's trunk and derates in place.
    :header-rows: 1
 
    * - mode
-     - tile (``tile_signoff_10``)
-     - cluster (``cluster_signoff_8``)
-     - flat (``cluster_route_7``)
+     - tile (``tile_signoff_11``)
+     - cluster (``cluster_signoff_9``)
+     - flat (``cluster_route_8``)
    * - func
-     - +9.5, 0
-     - +55.0, 0
-     - +9.5, 0
+     - +6.4, 0
+     - +51.6, 0
+     - +10.2, 0
    * - shift
-     - +1,360.2, 0
-     - +978.4, 0
-     - +959.7, 0
+     - +1,335.5, 0
+     - +965.4, 0
+     - +962.9, 0
    * - capture
-     - +79.2, 0
-     - +292.5, 0
-     - +261.4, 0
+     - +70.0, 0
+     - +267.9, 0
+     - +221.3, 0
 
 .. list-table:: hold at FF, WNS and TNS in ps
    :header-rows: 1
 
    * - mode
-     - tile (``tile_signoff_10``)
-     - cluster (``cluster_signoff_8``)
-     - flat (``cluster_route_7``)
+     - tile (``tile_signoff_11``)
+     - cluster (``cluster_signoff_9``)
+     - flat (``cluster_route_8``)
    * - func
-     - +2.9, 0
-     - +6.9, 0
-     - +2.9, 0
+     - +0.9, 0
+     - +6.1, 0
+     - +0.9, 0
    * - shift
-     - +2.8, 0
-     - +6.9, 0
-     - +2.9, 0
+     - +0.9, 0
+     - +6.1, 0
+     - +0.9, 0
    * - capture
-     - +2.8, 0
-     - +6.9, 0
-     - +2.9, 0
+     - +0.9, 0
+     - +6.1, 0
+     - +0.9, 0
 
 The cluster's shift setup figure is an output path (``ahb_hrdata`` against
-its 1.1 ns budget); its worst path between registers has +1,340.3 ps. The
+its 1.1 ns budget); its worst path between registers has +1,318.0 ps. The
 worst capture path at both levels starts at ``scan_en``, which is launched
 by ``tclk0`` and must reach every scan enable before the next phase edge.
 
@@ -68,18 +67,18 @@ shift and capture. No scan chain crosses phase groups, so these are
 functional paths that the test modes time with the stagger of the four
 phases. The flat timing gives them apart:
 
-.. list-table:: worst path between phase groups, flat (``cluster_route_7``), in ps
+.. list-table:: worst path between phase groups, flat (``cluster_route_8``), in ps
    :header-rows: 1
 
    * - mode
      - setup at SS
      - hold at FF
    * - shift
-     - +959.7 (``tclk3`` to ``tclk0``)
-     - +2,480.3 (``tclk3`` to ``tclk2``)
+     - +962.9 (``tclk3`` to ``tclk0``)
+     - +2,484.9 (``tclk1`` to ``tclk0``)
    * - capture
-     - +959.7 (``tclk3`` to ``tclk0``)
-     - +154.8 (``tclk0`` to ``tclk3``)
+     - +962.9 (``tclk3`` to ``tclk0``)
+     - +164.7 (``tclk0`` to ``tclk3``)
 
 Clock tree
 ----------
@@ -93,20 +92,20 @@ Clock tree
      - run
    * - ``pclk`` insertion within a tile, from its pin
      - 350 ps
-     - 309.9 ps alone, 275.6 to 275.8 ps in the cluster
-     - ``tile_signoff_10``, ``cluster_route_7``
+     - 308.7 ps alone, 274.2 to 274.5 ps in the cluster
+     - ``tile_signoff_11``, ``cluster_route_8``
    * - ``pclk`` skew within a tile, with derates
      - 80 ps
-     - 56.8 ps alone, 51.3 ps in the cluster
-     - ``tile_signoff_10``, ``cluster_route_7``
+     - 62.1 ps alone, 56.6 to 56.7 ps in the cluster
+     - ``tile_signoff_11``, ``cluster_route_8``
    * - ``pclk`` insertion from the cluster root
      - 595 ps
-     - 568.8 ps
-     - ``cluster_route_7``
+     - 559.2 ps
+     - ``cluster_route_8``
    * - ``pclk`` skew across the cluster, common path pessimism removed
      - 100 ps
-     - 84.6 ps, tile 0 late against tile 7 early
-     - ``cluster_route_7``
+     - 93.5 ps, tile 6 late against tile 0 early
+     - ``cluster_route_8``
 
 The tile alone is timed with the buffer on its ``pclk`` port and an ideal
 edge at the pin. In the cluster the trunk drives the pin, and the tile's
@@ -124,20 +123,20 @@ Area and cells
      - cluster
    * - utilization, cells and taps over the core
      - 57%
-     - 56.58% of the 142.02 x 69.93 um core
+     - 56.29% of the 142.02 x 69.93 um core
      -
    * - SLVT share of cells
      - 32%
-     - 4.46%
-     - 4.59% (top alone 6.24%)
+     - 4.49%
+     - 4.62% (top alone 6.16%)
    * - hold-buffer area
      - 8%
-     - 5.27%
-     - 5.00% (top alone 1.92%)
+     - 5.00%
+     - 4.74% (top alone 1.78%)
    * - placed instances without fillers
      -
-     - 40,710, taps included
-     - 357,099: eight tiles and 31,419 in the top, taps included
+     - 40,493, taps included
+     - 355,272: eight tiles and 31,328 in the top, taps included
 
 Static IR drop
 --------------
@@ -159,35 +158,35 @@ held to 3% as it is.
      - sum at 1.25 times the power
      - limit
    * - functional, VDD
-     - 0.311
-     - 1.193
-     - 1.504
-     - 1.88
+     - 0.357
+     - 1.187
+     - 1.544
+     - 1.93
      - 3
    * - functional, VSS
-     - 0.320
-     - 1.357
-     - 1.677
-     - 2.10
+     - 0.364
+     - 1.351
+     - 1.715
+     - 2.14
      - 3
    * - shift, VDD
-     - 0.052
-     - 0.276
-     - 0.328
+     - 0.056
+     - 0.274
+     - 0.330
      -
      - 3
    * - shift, VSS
-     - 0.055
+     - 0.059
      - 0.319
-     - 0.374
+     - 0.378
      -
      - 3
 
-The functional figures are sign-off's ``ir`` check (``tile_signoff_10``,
-``cluster_signoff_8``) at the workload's power, 19.29 mW a tile and
-162.7 mW for the cluster. The shift figures are the project's own static
-drop in shift (``make tile-ir-shift cluster-ir-shift``), 4.56 mW a tile and
-39.9 mW for the cluster.
+The functional figures are sign-off's ``ir`` check (``tile_signoff_11``,
+``cluster_signoff_9``) at the workload's power, 19.20 mW a tile and
+161.9 mW for the cluster. The shift figures are the project's own static
+drop in shift (``make tile-ir-shift cluster-ir-shift``), 4.55 mW a tile and
+39.8 mW for the cluster.
 
 Scan shift
 ----------
@@ -212,10 +211,10 @@ every bit matches and the two runs agree after the fill.
    * - tile
      - 16, four a phase
      - ``tclk0`` to ``tclk3``
-     - 370 to 373, 5,943 flops and 16 lockup latches
+     - 371 to 374, 5,959 flops and 16 lockup latches
      - every chain passes
    * - cluster
      - 16, four a phase, each through the top's segment and tiles 0 to 7
      - ``tclk0`` to ``tclk3``
-     - 3,204 to 3,215, 51,374 flops and 144 lockup latches
+     - 3,212 to 3,223, 51,502 flops and 144 lockup latches
      - every chain passes

@@ -588,3 +588,53 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 26,035 (cells of the top)
+   * - `lane_sets_1 <lane_sets_1.rst>`_
+     - tile
+     - ce06847, 915a56c
+     - bench on the RTL before and after the lane set mend (5 runs fail, then 12 of 12 pass); mutants in CI 30 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `make_signoff_2 <make_signoff_2.rst>`_
+     - tile and cluster
+     - ce06847
+     - make signoff from an empty build folder; the tile's first sign-off failed on its pending row and record, passed again with --record; both levels SIGNOFF PASS and every own check passed
+     - tile +6.4, cluster +51.6 (func)
+     - 0
+     - tile +0.9, cluster +6.1; flat +0.9
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,556 (tile cells), 25,944 (cells of the top)
+   * - `tile_signoff_11 <make_signoff_2.rst>`_
+     - tile
+     - ce06847 (make_signoff_2, clone at 78e5f62)
+     - whole sign-off run with --record, SIGNOFF PASS
+     - +6.4 (func), +70.0 (capture)
+     - 0
+     - +0.9
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,556 (cells)
+   * - `cluster_route_8 <make_signoff_2.rst>`_
+     - cluster
+     - ce06847 (make_signoff_2)
+     - every stage from synthesis to GDS, own checks, flat skew 93.5 ps
+     - +50.2 (flow, func)
+     - 0
+     - +5.8 (flow, FF); flat +0.9
+     - 0
+     - 0 (router)
+     - 25,944 (cells of the top)
+   * - `cluster_signoff_9 <make_signoff_2.rst>`_
+     - cluster
+     - 78e5f62 (files of cluster_route_8)
+     - whole sign-off run, SIGNOFF PASS
+     - +51.6 (func), +267.9 (capture)
+     - 0
+     - +6.1 (every mode)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 25,944 (cells of the top)

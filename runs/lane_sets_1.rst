@@ -70,8 +70,8 @@ beside the tile's route) drew the tile's mutants on the new RTL and bench:
 Not run
 -------
 
-The bench was not run on the final netlist in gate-level simulation outside
-the sign-off run of the new layout. Its ``QUIET_RATE_CYCLES`` check (Gen1
-within 16 cycles of Detect.Quiet) could fail the same way after a Hot Reset
-that ends early in a Gen2 TS, which leaves up to 28 cycles of words to send;
-no run reaches that case.
+The bench's ``QUIET_RATE_CYCLES`` check (Gen1 within 16 cycles of
+Detect.Quiet) could fail after a Hot Reset that ends early in a Gen2 TS,
+which leaves up to 28 cycles of words to send. No run reaches that case.
+The gate-level runs of the new bench are part of ``tile_signoff_11``
+(``make_signoff_2``).

@@ -18,20 +18,20 @@ brezice_cluster,setup_slack_ns,0.054353
 brezice_cluster,synth_cells,11338
 brezice_cluster,timed_endpoints,58065
 brezice_cluster,wire_length_um,370880
-brezice_tile,bench_cycles,26840
+brezice_tile,bench_cycles,26841
 brezice_tile,bench_lane_words_per_kcycle,984
 brezice_tile,bench_ll_tx_words_per_kcycle,981
 brezice_tile,bench_rx_latency_cycles,5
-brezice_tile,cell_area_um2,5585.07
+brezice_tile,cell_area_um2,5556.32
 brezice_tile,core_area_um2,9931.46
 brezice_tile,die_area_um2,10393.9
-brezice_tile,excepted_endpoints,4547
+brezice_tile,excepted_endpoints,4559
 brezice_tile,exceptions,6
-brezice_tile,hold_slack_ns,0.002829
+brezice_tile,hold_slack_ns,0.000883
 brezice_tile,multicycles,2
 brezice_tile,period_ns,1
-brezice_tile,power_mw,19.2852
-brezice_tile,setup_slack_ns,0.00952
-brezice_tile,synth_cells,32140
-brezice_tile,timed_endpoints,44255
-brezice_tile,wire_length_um,256168
+brezice_tile,power_mw,19.197
+brezice_tile,setup_slack_ns,0.006388
+brezice_tile,synth_cells,32175
+brezice_tile,timed_endpoints,44367
+brezice_tile,wire_length_um,254030

@@ -10,71 +10,63 @@ eight tiles in a row along the PHY edge and adds the AHB-Lite register file
 for all 32 links, the shared timeout prescaler, the reset synchronizers and
 the interrupt. Modes are functional, scan shift and scan capture.
 
-![routed tile](runs/tile_signoff_10.png)
+![routed tile](runs/tile_signoff_11.png)
 
-The routed tile (run `tile_signoff_10`): lane columns in the south, the
+The routed tile (run `tile_signoff_11`): lane columns in the south, the
 crossbar (orange) at both ends of the band above them, the LTSSM bank and
 consensus arbiter (purple) at its centre, the tile's own registers along the
 north edge.
 
-Release 1.0 is tagged `v1.0`; its figures come from the build of one
-`make signoff` from an empty build folder at commit 0531f7e (run
-`make_signoff_1`, 4 h 50 min), in which every step passed: SIGNOFF PASS at
-both levels (`tile_signoff_10`, `cluster_signoff_8`) and every own check
-(flat timing in every mode at both corners, measures, scan shift on every
-chain and phase at both levels, four-state simulation, shift IR). The flow's
-inputs are unchanged at the release commit. The release runs there
-(`tile_release_1`, `cluster_release_1`, commit a6011b2) end SIGNOFF FAIL:
-the tile bench's newer check of `sts_cfg_pending` after the first
-configuration load fails on the final netlist in gate-level simulation while
-the RTL and the synthesized netlist pass, and the cluster's `levels` check
-follows from it. Both stand in `signoff/pending`, so release 1.0 is not
-signed off. `STEER_SOURCES` is 4 (run `sizing`).
-
-At 1.0 these are closed: sign-off of both levels on a clean build, flat
-timing with `pclk` skew (84.6 ps of 100) and insertion (568.8 of 595 ps),
-the fixed tile outline in the limits, the hand-off views and their check,
-every tile mutant of the draw, the two cluster survivors by the own
-crossing check, and the unknown-value case of the scan shift simulation.
-Open: the tile's gate-level failure above and the cluster's `levels` row.
+The design of record is commit ce06847, in which a lane joins or leaves
+its link's set only where an ordered set or block starts. One `make signoff`
+from an empty build folder built it (run `make_signoff_2`) and gave SIGNOFF
+PASS at both levels (`tile_signoff_11`, `cluster_signoff_9`) and a pass in
+every own check: flat timing in every mode at both corners, measures, scan
+shift on every chain and phase at both levels, four-state simulation and
+shift IR. The tile's first sign-off in that run failed on two records to be
+renewed (a pending row that no longer failed, and the count of endpoints
+under the timing exceptions), and was run again with `--record` on the same files before
+the cluster's sign-off began. `signoff/pending` is empty. No release run
+has been made on this build, so the release bars (`--release`) have not
+judged it. Release 1.0 (tag `v1.0`) is the earlier design and is not signed
+off. `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
 
-Figures come from the build of `make signoff` at commit 0531f7e from an
-empty build folder (run `make_signoff_1`): the tile's sign-off
-`tile_signoff_10`, the cluster's build `cluster_route_7` and its sign-off
-`cluster_signoff_8`. The flow's inputs are the same at the release commit,
-and the release runs `tile_release_1` and `cluster_release_1` judged the
-same files there. `doc/results.rst` gives every mode and level in tables.
+Figures come from the build of `make signoff` at commit ce06847 from an
+empty build folder (run `make_signoff_2`): the tile's sign-off
+`tile_signoff_11`, the cluster's build `cluster_route_8` and its sign-off
+`cluster_signoff_9`. `doc/results.rst` gives every mode and level in
+tables.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | tile_signoff_10, cluster_signoff_8 |
-| transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | tile_signoff_10, cluster_signoff_8 |
-| receive latency, `rx_latency_cycles` | at most 6 | 5 | tile_signoff_10, cluster_signoff_8 |
-| tile setup at SS, extracted | met in every mode | func +9.5 ps, capture +79.2 ps, shift +1,360.2 ps | tile_signoff_10 |
-| tile hold at FF | met in every mode | +2.8 ps worst (shift and capture), +2.9 ps in func | tile_signoff_10 |
-| tile slew | at most 320 ps | met, worst 305.7 ps | tile_signoff_10 |
-| PCLK insertion in the tile | at most 350 ps (290 planned) | 309.9 ps alone, with the buffer on the `pclk` port; 275.6 to 275.8 ps in the cluster | tile_signoff_10, cluster_route_7 |
-| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 56.8 ps alone, 51.3 ps in the cluster | tile_signoff_10, cluster_route_7 |
-| tile utilization | 57% | 56.58% in the 144.18 x 72.09 um outline (limits' die area 10,394 um2) | tile_signoff_10 |
-| SLVT share | at most 32% | tile 4.46%, whole cluster 4.59% | tile_signoff_10, cluster_route_7 |
-| hold-buffer area | at most 8% | tile 5.27%, whole cluster 5.00% | tile_signoff_10, cluster_route_7 |
-| placed instances, whole cluster | about 222,000 (estimate); corrected to about 300,000 at placement | 298,176 at placement (8 x 33,792 and 27,840 in the top); 357,099 after tree, repair and routing, without fillers | make_signoff_1 |
-| tile size | about 26,000 instances (estimate); corrected to about 33,800 | 33,792 at placement, taps included; 40,710 routed | make_signoff_1 |
-| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 26,035 | cluster_route_7 |
-| cluster setup at SS | met in every mode | func +55.0 ps, capture +292.5 ps, shift +978.4 ps (an output; +1,340.3 ps between registers) | cluster_signoff_8 |
-| cluster hold at FF | met in every mode | +6.9 ps in every mode | cluster_signoff_8 |
-| cluster slew | at most 320 ps | met, worst 271 ps | cluster_signoff_8 |
-| flat timing across the hierarchy | met in every mode | setup func +9.5 ps, shift +959.7 ps, capture +261.4 ps; hold +2.9 ps at FF in every mode | cluster_route_7 |
-| PCLK insertion from the cluster root, flat | at most 595 ps | 568.8 ps | cluster_route_7 |
-| PCLK skew across the cluster, flat | at most 100 ps | 84.6 ps (tile 0 late against tile 7 early) | cluster_route_7 |
-| static IR drop, functional, at 1.25 times the workload | at most 3% per rail | VDD 1.88%, VSS 2.10% (tile and cluster summed and scaled) | tile_signoff_10, cluster_signoff_8 |
-| static IR drop in shift | at most 3% per rail | VDD 0.328%, VSS 0.374% (tile and cluster summed) | make_signoff_1 |
-| scan shift, every chain on every phase | every chain passes | tile 16 chains of 370 to 373 flops; cluster 16 chains of 3,204 to 3,215 | make_signoff_1 |
-| DRC, LVS and routing | clean | 0 detailed-route violations at both levels; DRC (tile 36 of 120 windows, cluster 244 of 1,220) and LVS pass | tile_signoff_10, cluster_signoff_8 |
-| mutants caught | 26 of 30 and 14 of 20 | tile 30 and 20; cluster 29 and 19, its two survivors caught by the own crossing check | tile_mutants_4, cluster_mutants_5 |
-| coverage, lines and branches | 90% | passes at both levels | tile_signoff_10, cluster_signoff_8 |
+| receive throughput, `lane_words_per_kcycle` | at least 984 | 984, tile and cluster | tile_signoff_11, cluster_signoff_9 |
+| transmit acceptance, `ll_tx_words_per_kcycle` | at least 981 | 981 tile, 982 cluster | tile_signoff_11, cluster_signoff_9 |
+| receive latency, `rx_latency_cycles` | at most 6 | 5 | tile_signoff_11, cluster_signoff_9 |
+| tile setup at SS, extracted | met in every mode | func +6.4 ps, capture +70.0 ps, shift +1,335.5 ps | tile_signoff_11 |
+| tile hold at FF | met in every mode | +0.9 ps in every mode | tile_signoff_11 |
+| tile slew | at most 320 ps | met, worst 272 ps | tile_signoff_11 |
+| PCLK insertion in the tile | at most 350 ps (290 planned) | 308.7 ps alone, with the buffer on the `pclk` port; 274.2 to 274.5 ps in the cluster | tile_signoff_11, cluster_route_8 |
+| PCLK skew in the tile, with derates | at most 80 ps (60 planned) | 62.1 ps alone, 56.6 to 56.7 ps in the cluster | tile_signoff_11, cluster_route_8 |
+| tile utilization | 57% | 56.29% in the 144.18 x 72.09 um outline (limits' die area 10,394 um2) | tile_signoff_11 |
+| SLVT share | at most 32% | tile 4.49%, whole cluster 4.62% | tile_signoff_11, cluster_route_8 |
+| hold-buffer area | at most 8% | tile 5.00%, whole cluster 4.74% | tile_signoff_11, cluster_route_8 |
+| placed instances, whole cluster | about 222,000 (estimate); corrected to about 300,000 at placement | 298,493 at placement (8 x 33,832 and 27,837 in the top); 355,272 after tree, repair and routing, without fillers | make_signoff_2 |
+| tile size | about 26,000 instances (estimate); corrected to about 33,800 | 33,832 at placement, taps included; 40,493 routed | make_signoff_2 |
+| cluster top's own cells | about 14,000 (estimate), locked limit 28,000 | 25,944 | cluster_route_8 |
+| cluster setup at SS | met in every mode | func +51.6 ps, capture +267.9 ps, shift +965.4 ps (an output; +1,318.0 ps between registers) | cluster_signoff_9 |
+| cluster hold at FF | met in every mode | +6.1 ps in every mode | cluster_signoff_9 |
+| cluster slew | at most 320 ps | met, worst 278 ps | cluster_signoff_9 |
+| flat timing across the hierarchy | met in every mode | setup func +10.2 ps, shift +962.9 ps, capture +221.3 ps; hold +0.9 ps at FF in every mode | cluster_route_8 |
+| PCLK insertion from the cluster root, flat | at most 595 ps | 559.2 ps | cluster_route_8 |
+| PCLK skew across the cluster, flat | at most 100 ps | 93.5 ps (tile 6 late against tile 0 early) | cluster_route_8 |
+| static IR drop, functional, at 1.25 times the workload | at most 3% per rail | VDD 1.93%, VSS 2.14% (tile and cluster summed and scaled) | tile_signoff_11, cluster_signoff_9 |
+| static IR drop in shift | at most 3% per rail | VDD 0.330%, VSS 0.378% (tile and cluster summed) | make_signoff_2 |
+| scan shift, every chain on every phase | every chain passes | tile 16 chains of 371 to 374 flops; cluster 16 chains of 3,212 to 3,223 | make_signoff_2 |
+| DRC, LVS and routing | clean | 0 detailed-route violations at both levels; DRC (tile 36 of 120 windows, cluster 244 of 1,220) and LVS pass | tile_signoff_11, cluster_signoff_9 |
+| mutants caught | 26 of 30 and 14 of 20 | tile 30 and 20; cluster 29 and 19, its two survivors caught by the own crossing check | tile: CI at 4c3eb55 (lane_sets_1); cluster: cluster_mutants_5 |
+| coverage, lines and branches | 90% | passes at both levels | tile_signoff_11, cluster_signoff_9 |
 
 ## Using it
 
@@ -85,7 +77,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the own crossing check, the early IR estimate and every bad-input case (17 min 44 s from a fresh clone at a6011b2 with an empty HOME, at low priority beside the cluster's route) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the own crossing check, the early IR estimate and every bad-input case (30 min 26 s from a fresh clone at 4c3eb55 with an empty HOME, at low priority beside the tile's route) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
 | `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS: one detailed route to the end, then threshold swaps in place on its parasitics. `CLUSTER_ECO=1` adds the repair stage on the routed cluster, which routes every net again, and then caps the first route at two passes |
@@ -95,17 +87,19 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make handoff`, `handoff-check`, `handoff-cases` | the hand-off folders `build/handoff/brezice_tile` and `build/handoff/brezice_cluster` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode) and the check that reads them back (`flow/handoff.mk`) |
 | `make signoff` | both levels rebuilt to GDS, `signoff` on each and every own check, the tile's sign-off beside the cluster's build; each step prints the time it ended, and the target fails unless sign-off passes |
 
-Open items stand in `signoff/pending`, each with its figure and run:
-`brezice_tile:gatesim` and `brezice_cluster:levels`.
+Open items would stand in `signoff/pending`, each with its figure and run.
+It is empty since `tile_signoff_11` and `cluster_signoff_9`.
 
-The RTL is frozen at commit a7d92d7, the last change to `rtl/`. The runs of
-the first full pass called for no further RTL change: the cluster's scan hops
+The RTL was last changed at commit ce06847, where each lane's transmit
+command takes up or drops its link's command only at the start of an ordered
+set or block (run `lane_sets_1`). The runs of the first full pass called for
+no RTL change: the cluster's scan hops
 and the tiles' constant width outputs are handled in the constraints, and the
 top's phase groups balance the cluster-wide chains within 1%. Coverage runs
 in CI at both levels. The routed tile's cell area gives the outline for the
 limits: since its inputs hold for data 40 ps early, the layouts' 144.18 x
-72.09 um die is the smallest 2:1 die that stays at or below 57% (56.58%,
-the plan's tile outline section).
+72.09 um die is the smallest 2:1 die that stays at or below 57% (56.58% in
+`tile_signoff_10`, 56.29% now, the plan's tile outline section).
 
 ## Weaknesses
 
@@ -131,14 +125,21 @@ the plan's tile outline section).
   registers against the tiles still rests on it.
 
 - Skew across the cluster, with common path pessimism removed, meets its
-  limit with 15.4 ps to spare (84.6 ps in `cluster_route_7`), only after
-  the flavour balance of both routed trees; it was 114.8 ps in
-  `cluster_route_5`. Each tile keeps 51.3 ps of its own, and the derates on
+  limit with 6.5 ps to spare (93.5 ps in `cluster_route_8`, 84.6 ps in
+  `cluster_route_7`), only after the flavour balance of both routed trees;
+  it was 114.8 ps in `cluster_route_5`. Each tile keeps 56.6 ps of its own
+  (51.3 ps before the lane set mend), and the derates on
   the trunk that two tiles do not share add about 20 ps, so a tile whose
   tree comes out a few picoseconds wider, or a trunk routed less evenly,
   eats most of that margin. The flavour balance can only slow the early
   side of a tree whose late side is already SLVT, and the flat insertion is
-  568.8 ps of the 595 ps allowed.
+  559.2 ps of the 595 ps allowed.
+
+- Hold at FF meets with +0.9 ps in the tile and in flat timing, on one path
+  inside the tile's crossbar (`g_t1[7].t1_data[1]` to a scan input of
+  `g_index[7].t2_word[0]`), and the tile's functional IR drop is 0.357% and
+  0.364% of its 0.4% share (`tile_signoff_11`). Both had more room before
+  the mend (+2.8 ps, 0.311% and 0.320%).
 
 - The tiles' timing views give their input pins no transition limit, so
   the cluster's constraints set the kit's 320 ps on the design; before that,
@@ -147,15 +148,15 @@ the plan's tile outline section).
   32 and wires cut at 100 um, the routed cluster has no pin over
   (`cluster_route_5`, `cluster_route_6`).
 
-- The cluster's top has 26,035 cells of its own against the
+- The cluster's top has 25,944 cells of its own against the
   requirements' estimate of 14,000 (locked limit 28,000), since the tiles
   take the hold at their inputs and the top repairs slew with a margin.
 
 - The tiles hold their inputs for data 40 ps before their mean clock, so
   that flat timing across the hierarchy meets hold where the views, which
   carry no derates, and the trunk's branches differ from the tile alone.
-  This costs the tile about 2,200 cells, 1.3 points of utilization (56.58%)
-  and 2.2 points of hold-buffer area (5.27%).
+  This cost the tile about 2,200 cells, 1.3 points of utilization and 2.2
+  points of hold-buffer area when it was measured (`tile_signoff_10`).
 
 - The tile's swap stage for sign-off's margins reads its paths from the
   timing report, because the resizer's own swap and the path objects of
@@ -163,6 +164,11 @@ the plan's tile outline section).
 
 - Flat timing was not judged on the global route's estimate of this build,
   only on the routed files.
+
+- `make signoff` sends the cluster's own checks through `tee /dev/stderr`,
+  which truncates a log file that stderr is redirected to, so the log of
+  `make_signoff_2` lost its lines up to the cluster's own checks; the
+  stage logs under `build/` and the step times kept them.
 
 - The flow repeats exactly only in part. From an empty build folder
   (`make_signoff_1`) the tile came out identical to `tile_signoff_9`, but
@@ -193,15 +199,24 @@ the plan's tile outline section).
   only. The cluster's Liberty views assume clock edges of 12, 9 and 8 ps at
   the ports and carry no supply pins.
 
-- CI was last timed at 17 min 44 s at low priority beside the cluster's
-  route and two sign-off runs, not on an idle machine.
+- CI was last timed at 30 min 26 s at low priority beside the tile's
+  detailed route, not on an idle machine; the requirements aim at 20.
 
-- The tile's final netlist fails the bench's check that `sts_cfg_pending`
-  falls two cycles after `cfg_valid` rises, in gate-level simulation, in 6
-  of 12 runs from every start; the RTL and the synthesized netlist pass,
-  and equivalence proves the final netlist equal to the synthesized one
-  (`release_1`). Its suspected cause stands in the `brezice_tile:gatesim`
-  row of `signoff/pending`, and release 1.0 is therefore not signed off.
+- Release 1.0 failed gate-level simulation of the tile's final netlist in
+  6 of 12 runs (`release_1`). The suspected cause is the bench, which drove
+  scenario inputs such as `cfg_valid` by a nonblocking assignment on the
+  rising edge of `pclk` and so raced the final netlist's clock cells. The
+  bench now drives on the falling edge (commit d6ec6e2), and sign-off's
+  gate-level check of the new layout passes on the final netlist
+  (`tile_signoff_11`). The cause is confirmed only once a release run
+  passes, and none has been made on this build.
+
+- A link finishes the set in flight when it enters Detect.Quiet, and its
+  lanes now do as well, so after a Hot Reset that ends early in a Gen2 TS
+  they send words for up to 28 cycles of Detect.Quiet and return to Gen1
+  eight cycles after the last one. The bench's check that lanes are at Gen1
+  within 16 cycles of Detect.Quiet would fail there. No run reaches that
+  case.
 
 ## Documents
 
