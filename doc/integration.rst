@@ -631,16 +631,16 @@ Known weaknesses
 * At Gen3 and above the far end must use this design's own ordered-set
   layout and equalization handshake, which differ from PCIe Base (interface
   specification, section Ordered sets).
-* The flat ``pclk`` skew meets its 100 ps limit with 13.7 ps to spare
-  (86.3 ps), and only after the flavour balance of both routed trees. A tile
-  tree a few picoseconds wider, or a trunk routed less evenly, takes most of
-  that margin.
-* Hold is thin: +2.8 ps in the tile (``tile_signoff_9``), +2.9 ps flat
-  (``cluster_route_6``) and +6.6 ps at sign-off (``cluster_signoff_7``).
-  Setup in functional mode is +9.5 ps in the tile and flat.
-* The flat insertion is 569.8 ps of the 595 ps allowed, 13 ps more than
-  before the flavour balance, which could only slow the early side of the
-  trees.
+* The flat ``pclk`` skew meets its 100 ps limit with 6.5 ps to spare
+  (93.5 ps, ``cluster_route_8``), and only after the flavour balance of both
+  routed trees. A tile tree a few picoseconds wider, or a trunk routed less
+  evenly, takes that margin.
+* Hold is thin: +0.9 ps in the tile (``tile_signoff_11``), +0.9 ps flat
+  (``cluster_route_8``) and +6.1 ps at sign-off (``cluster_signoff_9``).
+  Setup in functional mode is +6.4 ps in the tile (``tile_signoff_11``) and
+  +10.2 ps flat (``cluster_route_8``).
+* The flat insertion is 559.2 ps of the 595 ps allowed (``cluster_route_8``).
+  The flavour balance can only slow the early side of the trees.
 * The flow repeats exactly only on one machine kind. A block rebuilt on
   another machine needs its whole sign-off again, and its insertion delay,
   pin arrivals and port slacks will differ from these figures.

@@ -207,10 +207,10 @@ port                           dir   function
 ``cfg_retrain[3:0]``           in    per link: one-cycle pulse, retrain from L0
 ``timeout_tick``               in    one-cycle pulse from the cluster's prescaler
 ``sts_ltssm_state[19:0]``      out   per link: state code, table below
-``sts_link_width[15:0]``       out   per link: 0 in Detect and Polling (from the second
-                                     cycle of Detect.Quiet) and after a bifurcation or
-                                     steering change, else the width chosen at the last
-                                     Config.Linkwidth.Accept (1, 2, 4 or 8)
+``sts_link_width[15:0]``       out   per link: 0 from the second cycle of Detect.Quiet,
+                                     and from a bifurcation or steering change, until
+                                     the next Config.Linkwidth.Accept, which sets it to
+                                     the width chosen (1, 2, 4 or 8)
 ``sts_link_rate[11:0]``        out   per link: rate code in use
 ``sts_reversed[3:0]``          out   per link: lane reversal in use
 ``sts_bifurcation[1:0]``       out   bifurcation in force, as written, so 3 reads 3
