@@ -644,10 +644,6 @@ Known weaknesses
 * The flow repeats exactly only on one machine kind. A block rebuilt on
   another machine needs its whole sign-off again, and its insertion delay,
   pin arrivals and port slacks will differ from these figures.
-* No release run (the release bars of sign-off) has been made on the build
-  of record. Release 1.0 failed the tile's gate-level simulation of the final
-  netlist (run ``release_1``), most likely a race in the testbench, which
-  the build of record's sign-off no longer shows.
 * A repair on a routed database costs a full detailed route (1 h 29 min for
   the cluster with 12 threads in ``cluster_route_6``), so an ECO to the block
   is slow.

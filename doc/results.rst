@@ -4,9 +4,9 @@ Brezice-LTSSM results
 These are the results of the build of record, made by ``make signoff`` from
 an empty build folder at commit ce06847 (run ``make_signoff_2``). The tile's
 sign-off run is ``tile_signoff_11``, the cluster's routed build
-``cluster_route_8`` and its sign-off run ``cluster_signoff_9``. No release
-run has been made on this build. Every figure is taken as the specification
-asks: setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates early and
+``cluster_route_8`` and its sign-off run ``cluster_signoff_9``. The release
+runs ``tile_release_2`` and ``cluster_release_2`` pass on the same files.
+Every figure is taken as the specification asks: setup at SS (0.63 V, 100 C) and hold at FF, with 5% derates early and
 late and extracted parasitics.
 
 Timing

@@ -638,3 +638,23 @@ mode, in ps. Area is the standard-cell area without taps.
      - 0
      - 0 (routing, DRC and LVS pass)
      - 25,944 (cells of the top)
+   * - `tile_release_2 <release_2.rst>`_
+     - tile
+     - 92de31d (files of tile_signoff_11)
+     - release run, SIGNOFF PASS; gate-level simulation of the final netlist 24 of 24
+     - +6.4 (func), +70.0 (capture)
+     - 0
+     - +0.9
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 5,556 (cells)
+   * - `cluster_release_2 <release_2.rst>`_
+     - cluster
+     - 92de31d (files of cluster_route_8)
+     - release run, SIGNOFF PASS, levels from tile_signoff_11
+     - +51.6 (func), +267.9 (capture)
+     - 0
+     - +6.1 (every mode)
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 25,944 (cells of the top)

@@ -26,10 +26,12 @@ shift on every chain and phase at both levels, four-state simulation and
 shift IR. The tile's first sign-off in that run failed on two records to be
 renewed (a pending row that no longer failed, and the count of endpoints
 under the timing exceptions), and was run again with `--record` on the same files before
-the cluster's sign-off began. `signoff/pending` is empty. No release run
-has been made on this build, so the release bars (`--release`) have not
-judged it. Release 1.0 (tag `v1.0`) is the earlier design and is not signed
-off. `STEER_SOURCES` is 4 (run `sizing`).
+the cluster's sign-off began. `signoff/pending` is empty. The release bars
+(`--release`) pass at both levels on the same files (`release_2`), and the
+hand-off views were written from them and read back by `make handoff-check`.
+This is release 1.1 (tag `v1.1`). Release 1.0 (tag `v1.0`) is the earlier
+design and is not signed off: the bench raced the final netlist's clock cells
+in gate-level simulation (`release_1`). `STEER_SOURCES` is 4 (run `sizing`).
 
 ## Targets and results
 
@@ -202,15 +204,6 @@ limits: since its inputs hold for data 40 ps early, the layouts' 144.18 x
 - CI was last timed at 14 min 43 s beside a sign-off run of the tile, and
   at 30 min 26 s at low priority beside the tile's detailed route, not on
   an idle machine.
-
-- Release 1.0 failed gate-level simulation of the tile's final netlist in
-  6 of 12 runs (`release_1`). The suspected cause is the bench, which drove
-  scenario inputs such as `cfg_valid` by a nonblocking assignment on the
-  rising edge of `pclk` and so raced the final netlist's clock cells. The
-  bench now drives on the falling edge (commit d6ec6e2), and sign-off's
-  gate-level check of the new layout passes on the final netlist
-  (`tile_signoff_11`). The cause is confirmed only once a release run
-  passes, and none has been made on this build.
 
 - A link finishes the set in flight when it enters Detect.Quiet, and its
   lanes now do as well, so after a Hot Reset that ends early in a Gen2 TS
