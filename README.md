@@ -79,7 +79,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the own crossing check, the early IR estimate and every bad-input case (14 min 43 s from a fresh clone at 92de31d with an empty HOME, beside a sign-off run of the tile) |
+| `make ci` | the test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks at both levels, the tile flow through placement with its checks in every mode, `signoff run --early` at both levels, the four-state reset simulations, the own crossing check, the early IR estimate and every bad-input case (14 min 4 s from a fresh clone at b4a51f5 with an empty HOME, with nothing else running) |
 | `make tile-place` | the tile from RTL through detailed placement |
 | `make tile-gds tile-views` and the stages in `flow/backend.mk` | clock tree, repair, routing, the repair stage on the routed tile and its threshold swaps in place (`TILE_ECO=0` leaves both out), finish, GDS, LEF and one Liberty view a corner |
 | `make cluster-synth` and the stages in `flow/cluster.mk` | the cluster top with the tiles as macros, from floorplan to GDS: one detailed route to the end, then threshold swaps in place on its parasitics. `CLUSTER_ECO=1` adds the repair stage on the routed cluster, which routes every net again, and then caps the first route at two passes |
@@ -200,10 +200,6 @@ limits: since its inputs hold for data 40 ps early, the layouts' 144.18 x
   a register's clock pin into numbers, exact for setup at SS and hold at FF
   only. The cluster's Liberty views assume clock edges of 12, 9 and 8 ps at
   the ports and carry no supply pins.
-
-- CI was last timed at 14 min 43 s beside a sign-off run of the tile, and
-  at 30 min 26 s at low priority beside the tile's detailed route, not on
-  an idle machine.
 
 - A link finishes the set in flight when it enters Detect.Quiet, and its
   lanes now do as well, so after a Hot Reset that ends early in a Gen2 TS
